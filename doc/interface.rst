@@ -1,0 +1,637 @@
+Penang-BPE interface specification
+==================================
+
+Penang-BPE turns pixel hits of a quartz-plate Cherenkov detector into track times.
+Hits and track records enter on the west edge, each hit is expanded into 16 edge-reflection hypotheses, eight lanes turn the hypotheses into candidate track times and count them in per-track histograms, and the peak finder returns one result per track on the east edge.
+The readout block's 128-bit bus crosses the block from north to south through two register stages.
+Everything that can be seen at the ports and in the registers is given here, fully enough to build a reference model and a testbench from.
+
+The sizing parameter ``LANES`` is 8.
+The values for 6 and 7 lanes are given where they differ.
+
+Clocks and ports
+----------------
+
+Two clocks drive the block.
+``clk`` (120.24 MHz, 8.316 ns) drives everything except the ring interface.
+``ring_clk`` (10 MHz) is asynchronous to ``clk`` and drives the ring interface.
+In the scan shift mode both clocks run at 40 ns.
+Every input is sampled and every output changes on the rising edge of its clock.
+
+.. list-table:: Ports
+   :header-rows: 1
+   :widths: 22 6 10 10 52
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     -
+     - west
+     - core clock
+   * - ``rst_n``
+     - in
+     - async
+     - west
+     - core reset, active low, asynchronous assertion
+   * - ``hit_data[47:0]``, ``hit_valid``
+     - in
+     - ``clk``
+     - west
+     - hit word and its valid
+   * - ``hit_ready``
+     - out
+     - ``clk``
+     - west
+     - hit link ready
+   * - ``trk_data[63:0]``, ``trk_valid``
+     - in
+     - ``clk``
+     - west
+     - track record and its valid
+   * - ``trk_ready``
+     - out
+     - ``clk``
+     - west
+     - track link ready
+   * - ``res_data[63:0]``, ``res_valid``
+     - out
+     - ``clk``
+     - east
+     - result word and its valid
+   * - ``res_ready``
+     - in
+     - ``clk``
+     - east
+     - result link ready
+   * - ``pt_in_data[127:0]``, ``pt_in_valid``
+     - in
+     - ``clk``
+     - north
+     - readout bus into the block
+   * - ``pt_out_data[127:0]``, ``pt_out_valid``
+     - out
+     - ``clk``
+     - south
+     - readout bus out of the block, two cycles later
+   * - ``ring_clk``
+     - in
+     -
+     - west
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - async
+     - west
+     - ring reset, active low, asynchronous assertion
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``
+     - in
+     - ``ring_clk``
+     - west
+     - ring bytes from the previous chip
+   * - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - out
+     - ``ring_clk``
+     - west
+     - ring bytes to the next chip
+   * - ``mbist_en``
+     - in
+     - ``clk``
+     - west
+     - memory BIST request, a level
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - ``clk``
+     - west
+     - BIST finished, and a miscompare was seen
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - west
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in[7:0]``
+     - in
+     - see below
+     - west
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - see below
+     - south
+     - scan chain outputs
+
+The links ``hit``, ``trk`` and ``res`` use valid and ready.
+A word is transferred at a rising edge of ``clk`` at which both valid and ready are high.
+A sender must not drop valid or change the word until it is transferred.
+``hit_ready``, ``trk_ready``, ``res_valid`` and ``res_data`` are driven from registers.
+``pt_in_valid`` has no ready, and every word that it marks is carried.
+
+Port timing
+~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the block's registers, and every minimum delay is 0 ns.
+Drivers are taken as ``sg13g2_buf_4`` and loads as 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Budget outside the block
+   * - ``hit_data``, ``hit_valid``, ``trk_data``, ``trk_valid``, ``mbist_en``
+     - func, mbist
+     - input delay 3.3 ns
+   * - ``hit_ready``, ``trk_ready``
+     - func, mbist
+     - output delay 3.3 ns
+   * - ``res_data``, ``res_valid``, ``mbist_done``, ``mbist_fail``
+     - func, mbist
+     - output delay 3.0 ns
+   * - ``res_ready``
+     - func, mbist
+     - input delay 3.0 ns
+   * - ``pt_in_data``, ``pt_in_valid``
+     - func, mbist
+     - input delay 4.2 ns
+   * - ``pt_out_data``, ``pt_out_valid``
+     - func, mbist
+     - output delay 4.2 ns
+   * - ``ring_in_data``, ``ring_in_valid``
+     - func, mbist
+     - input delay 40 ns (40% of the ring period)
+   * - ``ring_out_data``, ``ring_out_valid``
+     - func, mbist
+     - output delay 40 ns
+   * - ``scan_in``, ``scan_en``
+     - shift
+     - input delay 16 ns (40% of the 40 ns shift period)
+   * - ``scan_out``
+     - shift
+     - output delay 16 ns
+
+``scan_en`` and ``test_mode`` are held at 0 in func and mbist, and ``test_mode`` at 1 in shift.
+``scan_in[7]`` and ``scan_out[7]`` belong to ``ring_clk``, the other scan ports to ``clk``.
+
+Words
+-----
+
+.. list-table:: Hit word ``hit_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``time``
+     - TDC time in counts
+   * - 23:16
+     - ``row``
+     - pixel row
+   * - 28:24
+     - ``column``
+     - pixel column
+   * - 30:29
+     - ``tag``
+     - track slot of the track that the hit belongs to
+   * - 31
+     - ``gen``
+     - generation of that track
+   * - 32
+     - ``last``
+     - the last word of the track, which closes it
+   * - 33
+     - ``empty``
+     - a word with no hit: no hypotheses and not counted
+   * - 47:34
+     -
+     - ignored
+
+A word with ``last`` and ``empty`` both set is a close-only word.
+It closes a track that has no more hits, and a track without any hits, without adding to its histogram or its hit count.
+A word with ``empty`` set and ``last`` clear has no effect.
+
+.. list-table:: Track record ``trk_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``window_start``
+     - TDC time of the start of bin 0
+   * - 19:16
+     - ``bin_shift``
+     - bin width is 2\ :sup:`bin_shift` counts
+   * - 35:20
+     - ``entry_y``
+     - entry point of the track in row units of 1/256
+   * - 51:36
+     - ``depth_scale``
+     - depth per row unit, 0.16 fixed point
+   * - 54:52
+     - ``dir_bin``
+     - direction bin
+   * - 56:55
+     - ``tag``
+     - track slot
+   * - 57
+     - ``gen``
+     - generation
+   * - 63:58
+     -
+     - ignored
+
+A sender toggles ``gen`` each time it reuses a tag, and gives every hit of the track the record's ``gen``.
+
+.. list-table:: Result word ``res_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``track_time``
+     - centroid of the peak as a TDC time
+   * - 36:16
+     - ``peak_height``
+     - three-bin sum at the peak
+   * - 52:37
+     - ``hit_count``
+     - hits counted into the track, saturating at 65535
+   * - 58:53
+     - ``peak_bin``
+     - bin of the peak
+   * - 60:59
+     - ``tag``
+     - track slot
+   * - 61
+     - ``gen``
+     - generation
+   * - 63:62
+     -
+     - 0
+
+Computation
+-----------
+
+All arithmetic is on integers.
+``>>`` is a shift towards minus infinity and ``/`` a division rounded towards zero.
+
+Geometry, once for each hit with a non-empty word:
+
+| ``dy = (row * 256 + 128) - entry_y``
+| ``depth = (min(|dy|, 65535) * depth_scale) >> 16`` (16 bits)
+| ``rel = time - window_start`` (from -65535 to 65535)
+
+Each hit has 16 hypotheses ``h`` from 0 to 15.
+Lane ``l`` takes hypothesis ``h = l + s * LANES`` in slot ``s``, for ``s`` from 0 to ``ceil(16 / LANES) - 1``, and idles where ``h`` exceeds 15.
+The lane reads its table word at index ``{dir_bin, column, s}`` (3, 5 and 1 bits at 8 lanes).
+At 6 and 7 lanes the index is ``{dir_bin[1:0], column, s[1:0]}``, so only four direction bins can be used.
+
+.. list-table:: Table word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``factor``
+     - path factor times propagation time per unit depth, 8.8 fixed point
+   * - 23:16
+     - ``angle_lo``
+     - lowest ``depth >> 8`` inside the Cherenkov-angle window
+   * - 31:24
+     - ``angle_hi``
+     - highest ``depth >> 8`` inside the window
+
+The path factor and the propagation time per unit depth of a hypothesis are loaded as their product, so the lane needs one multiply.
+
+For each hypothesis:
+
+| ``product = depth * factor`` (32 bits)
+| ``prop = product >> 8``
+| ``cand = rel - prop``
+| ``bin = cand >> bin_shift``
+
+The hypothesis counts when ``product < 2**24``, ``cand >= 0``, ``bin < 64`` and ``angle_lo <= depth >> 8 <= angle_hi``.
+It then adds one to bin ``bin`` of the track's window in the lane's histogram, saturating at 65535.
+Every lane's histogram holds four windows of 64 bins, one window for each tag, at addresses ``{tag, bin}``.
+
+When a track closes, its window is drained.
+``S[b]`` is the sum over all lanes of bin ``b`` of the window, for ``b`` from 0 to 63, and ``S[-1] = S[64] = 0``.
+
+| ``T[b] = S[b-1] + S[b] + S[b+1]``
+| ``peak_bin`` is the lowest ``b`` at which ``T[b]`` is largest.
+| ``peak_height = T[peak_bin]``
+| ``frac = ((S[peak_bin+1] - S[peak_bin-1]) * 256) / peak_height``, or 0 where ``peak_height`` is 0
+| ``track_time = (window_start + (((peak_bin * 256 + frac + 128) << bin_shift) >> 8)) mod 65536``
+
+``hit_count`` counts the track's non-empty hits that were not discarded.
+A track without hits gives ``peak_bin`` 0, ``peak_height`` 0 and ``track_time = window_start + (128 << bin_shift >> 8)``.
+The drain leaves every bin of the window at zero.
+
+Track slots and the hit link
+----------------------------
+
+The block holds four track slots, one for each tag.
+A slot is free, open or closing.
+
+- A track record is accepted into a one-entry register.
+  ``trk_ready`` is low while that register is full.
+  The record enters the slot named by its tag once that slot is free, and opens it with the record's fields, its ``gen`` and a hit count of 0.
+  A record for a free slot enters it at the edge after its transfer.
+- A hit is looked up in the cycle in which it is transferred.
+  A hit whose slot is not open, or whose ``gen`` differs from the open track's, is accepted, discarded and counted in the discard counter (saturating at 65535).
+  A discarded word never closes a track.
+- A hit for an open track of the same ``gen`` is counted (unless ``empty``), its hypotheses are dispatched, and if ``last`` is set the slot becomes closing.
+- From the transfer of a closing word until the drain of that window starts, ``hit_ready`` is low.
+  The drain starts as soon as a result FIFO entry is reserved for it, and the slot becomes free at the edge at which the drain's first operation is dispatched.
+  A record waiting for that slot then enters it, before any further hit is accepted.
+- The result carries the fields of the track that the drain belongs to, whatever records enter the slot afterwards.
+
+A sender must see a track record accepted before it sends the track's hits.
+A hit link that offers a word for a slot that is not open never waits, so the hit link never depends on the track link.
+
+Timing of the pipeline
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every operation (hypothesis slot, drain, clear, table access) passes one lane pipeline, one operation per lane per cycle, without stalls.
+Edges are counted from the edge that accepts a hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - I
+     - hit register
+   * - 1, 2
+     - G1, G2
+     - geometry multiply, track fields read
+   * - 3
+     - D
+     - dispatch register, slot 0 (slot 1 at edge 4, slot 2 at edge 5)
+   * - 4
+     - L0
+     - lane input register drives the table address
+   * - 5
+     - T
+     - table samples the address
+   * - 6
+     - L1
+     - table word register
+   * - 7, 8
+     - M1, M2
+     - lane multiply
+   * - 9
+     - B
+     - subtract, bin, checks, histogram read address
+   * - 10
+     - H
+     - histogram read port samples the address
+   * - 11
+     - C
+     - count register and forwarding select
+   * - 12
+     - W
+     - increment or clear, write register
+   * - 13
+     - 
+     - histogram write port samples the write
+
+A hit's last histogram write lands at edge 14 at 8 lanes and at edge 15 at 6 lanes, within the bound of 16 cycles from acceptance.
+A hit is accepted only when both of its dispatch slots follow at edges 3 and 4.
+A hit can be accepted every second cycle (every third at 6 lanes).
+
+Operations on one histogram address are applied in dispatch order, as if each finished before the next started.
+An increment that follows another increment of the same bin within three cycles counts both.
+A drain reads each bin after every increment of its track, returns the count and leaves zero, and an increment dispatched after the drain's operation on that bin starts from zero.
+
+A drain is 64 operations, bins 0 to 63 in order, one per cycle in every lane.
+Hit slots and drain operations never interleave.
+A drain starts only with a result FIFO entry reserved, counting results in the FIFO and results still being computed.
+With ``res_ready`` held low the result FIFO (four entries) fills, the next drain waits, and ``hit_ready`` stays low from the next closing word on.
+Hits and drains therefore stop between operations, never inside one.
+
+Throughput is ``ceil(16 / LANES) * H + 64`` cycles per track of ``H`` hits while results are taken: 1,088 cycles for 512 hits at 8 lanes.
+
+Results
+~~~~~~~
+
+Results leave in the order in which their drains started.
+``res_valid`` is high while the result FIFO holds an entry, and the head entry is ``res_data``.
+
+The pass-through bus
+--------------------
+
+``pt_in_data`` and ``pt_in_valid`` sampled at edge ``n`` appear on ``pt_out_data`` and ``pt_out_valid`` after edge ``n + 2``.
+``pt_out_data`` keeps the last carried word while ``pt_out_valid`` is low.
+The pass-through follows the core reset alone, not the clear sweep that follows it.
+
+The ring
+--------
+
+The block is one chip in a daisy chain of 18.
+Bytes arrive on ``ring_in_data`` with ``ring_in_valid`` and leave one ``ring_clk`` cycle later on ``ring_out_data`` with ``ring_out_valid``.
+A frame is eight bytes with ``ring_in_valid`` high in eight consecutive cycles.
+A gap ends a frame, and a frame cut short by a gap is forwarded and otherwise ignored.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Byte
+     - In
+     - Out, frame addressed to this chip
+   * - 0
+     - hop count
+     - hop count minus 1 (255)
+   * - 1
+     - command: opcode in bits 7:4, ``addr[8]`` in bit 0
+     - unchanged
+   * - 2
+     - lane mask (write), lane in bits 2:0 (table read)
+     - ring status
+   * - 3
+     - ``addr[7:0]``
+     - unchanged
+   * - 4 to 7
+     - write data, bits 31:24 first
+     - read-back register, bits 31:24 first
+
+A frame whose hop count arrives as 0 is addressed to this chip.
+Every frame leaves with its hop count decremented modulo 256.
+Frames addressed elsewhere leave otherwise unchanged.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Action
+   * - 0
+     - NOP
+     - none; the frame carries out the read-back register
+   * - 1
+     - TABLE_WRITE
+     - writes the data to word ``addr`` of the table of every lane whose mask bit is set
+   * - 2
+     - TABLE_READ
+     - reads word ``addr`` of the table of one lane into the read-back register
+   * - 3
+     - STATUS_READ
+     - reads the status register into the read-back register
+   * - 4
+     - CLEAR
+     - clears the discard counter and the refused flag, and the overflow flag
+   * - 5 to 15
+     -
+     - ignored
+
+Commands 1 to 4 enter a command FIFO of four frames on the ring side when the frame's last byte arrives.
+A command that finds the FIFO full is dropped and sets the sticky overflow flag.
+The FIFO is emptied in order into the core by a four-phase request and acknowledge with held data, one command at a time.
+A read sets the read-pending flag when it enters the FIFO, and its answer clears it when it is latched into the read-back register.
+A frame passes the chip long before the core can answer, so a read's answer is carried out by a later frame addressed to this chip.
+
+.. list-table:: Ring status (byte 2 of a frame addressed to this chip)
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - overflow: a command was dropped since the last CLEAR
+   * - 1
+     - read pending
+   * - 2
+     - command FIFO full
+   * - 7:3
+     - 0
+
+.. list-table:: Status register (STATUS_READ)
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 15:0
+     - discarded hit words, saturating at 65535
+   * - 19:16
+     - open slots, bit ``t`` for tag ``t``
+   * - 20
+     - refused: a ring command reached the core during BIST
+   * - 21
+     - clear sweep running
+   * - 22
+     - ``mbist_done``
+   * - 23
+     - ``mbist_fail``
+   * - 31:24
+     - 0
+
+A table write takes the table port for one cycle.
+It is dispatched in the next cycle without a hypothesis (a drain, clear or idle cycle), and the ingress holds back one hit if needed so that it waits at most three cycles.
+A table read is dispatched alike, and its word is latched at the table word register.
+Hits accepted after the core acknowledges a write use the new word, and hits whose hypotheses were already dispatched use the old one.
+For a hit accepted while the write is in progress the order is free.
+Writes to one word take effect in FIFO order.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are each asserted asynchronously and released through a two-stage synchronizer in their own domain.
+``E1`` is the first rising edge of a clock at which its reset is sampled high, and the domain leaves reset after ``E2``.
+Registers that drive SRAM inputs have no asynchronous reset.
+They clear at the next clock edge, so a reset asserted between edges changes no SRAM pin inside an access.
+
+Core reset (``rst_n`` alone)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``hit_ready``, ``trk_ready`` and ``res_valid`` are low during reset and during the clear sweep that follows it.
+  The sweep writes 0 to all 256 histogram addresses of every lane in 256 cycles.
+  ``hit_ready`` and ``trk_ready`` rise together after the sweep, and a word offered in that first cycle is accepted.
+- Open tracks, the one-entry record register and the result FIFO are lost.
+  Hits that arrive afterwards for a lost track are discarded and counted, since their slot is free or holds a newer ``gen``.
+- Tables keep their contents.
+- ``pt_out_valid`` is low from the assertion of ``rst_n`` until the first word carried after it.
+  ``pt_in`` sampled at ``E3`` is the first word carried after the reset.
+- A ring command whose request is held across the reset is executed once after ``E2``, during the sweep.
+  The core's held answer register has no reset.
+- The ring side is not affected.
+
+Ring reset (``ring_rst_n`` alone)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``ring_out_valid`` is low, ring input is ignored, the command FIFO is emptied and the flags and the read-back register are cleared.
+  The first frame read after the reset starts at ``E3`` or later.
+- The request and acknowledge levels are 0 in reset, so no reset creates a request.
+  The held command register has no reset and changes only while the handshake is idle.
+  A command whose request was already seen by the core completes with the held data, and the ring side waits for the acknowledge to fall before its next request.
+- The core is not affected.
+
+Memory BIST
+-----------
+
+BIST follows the level of ``mbist_en``, sampled on ``clk``.
+
+- When ``mbist_en`` is 1, ``hit_ready`` and ``trk_ready`` fall, operations in the lane pipelines finish, drains in progress finish and their results stay in the result FIFO.
+  Open tracks and a record in the one-entry register are dropped without results.
+- Every SRAM then stays idle (``*_MEN`` and ``*_BIST_MEN`` low) for at least one cycle each side of every change of ``*_BIST_EN``.
+- The sequencer runs March C- on all 16 SRAMs at once: w0 up, then r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0.
+  The address runs over 0 to 511, and histograms act only on addresses 0 to 255.
+  Data is all zeros or all ones, and every read is compared with what it should hold.
+- ``mbist_done`` rises when the sequence is complete and ``*_BIST_EN`` is low again.
+  ``mbist_fail`` is set by any miscompare.
+  Both stay until ``mbist_en`` falls, and both are 0 while ``mbist_en`` is 0.
+- When ``mbist_en`` falls, a sequence still running is stopped, ``*_BIST_EN`` falls with its idle cycles, and the clear sweep runs before ``hit_ready`` and ``trk_ready`` rise.
+  Table contents are undefined after BIST and must be loaded again.
+- With ``mbist_en`` high through a core reset, BIST starts after the reset and no sweep runs first.
+- A ring command that reaches the core during BIST is acknowledged without effect, a read answers 0, and the refused flag is set.
+
+Test mode
+---------
+
+``scan_en`` and ``test_mode`` are 0 in functional use.
+With ``test_mode`` at 1 the resets come straight from ``rst_n`` and ``ring_rst_n``, and every clock gate passes the clock while ``scan_en`` is 1.
+There are eight scan chains: chains 0 to 6 in the ``clk`` domain, stitched by location, and chain 7 in the ``ring_clk`` domain.
+No chain crosses a domain or ends on a synchronizer's first stage.
+In the RTL the scan outputs are tied to 0, and the chains are stitched in the layout.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Increments of one bin within three cycles
+     - every increment counts (forwarding)
+   * - A drain behind the last increment of its track
+     - the drain reads the bin after that increment
+   * - The next track's increment right after a drain of the same slot
+     - it starts from zero
+   * - A record for a slot that is open or closing
+     - it waits in the one-entry register, and ``trk_ready`` is low
+   * - A hit for a slot that is not open, or of another ``gen``
+     - accepted, discarded and counted
+   * - A table write beside hypothesis reads
+     - order free for hits in flight, new word for hits accepted after the acknowledge
+   * - Two table writes to one word
+     - FIFO order
+   * - Ring commands during the clear sweep
+     - executed in clear slots
+   * - Ring commands during BIST
+     - refused, flagged, and a read answers 0
+   * - Ring commands during a core reset
+     - held, then executed once after it
+   * - A fifth ring command while four wait
+     - dropped, overflow flag set
+   * - ``res_ready`` held low
+     - hits and drains stop between operations, table writes pass
+   * - A hit, record or frame in the first cycle after a reset or after BIST
+     - accepted and processed normally
