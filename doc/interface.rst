@@ -330,7 +330,7 @@ When a track closes, its window is drained.
 | ``track_time = (window_start + (((peak_bin * 256 + frac + 128) << bin_shift) >> 8)) mod 65536``
 
 ``hit_count`` counts the track's non-empty hits that were not discarded.
-A track without hits gives ``peak_bin`` 0, ``peak_height`` 0 and ``track_time = window_start + (128 << bin_shift >> 8)``.
+A track without hits gives ``peak_bin`` 0, ``peak_height`` 0 and ``track_time = (window_start + ((128 << bin_shift) >> 8)) mod 65536``.
 The drain leaves every bin of the window at zero.
 
 Track slots and the hit link
@@ -342,10 +342,10 @@ A slot is free, open or closing.
 - A track record is accepted into a one-entry register.
   ``trk_ready`` is low while that register is full.
   The record enters the slot named by its tag once that slot is free, and opens it with the record's fields, its ``gen`` and a hit count of 0.
-  A record for a free slot enters it at the edge after its transfer.
+  A record for a free slot opens it at the edge of its transfer, so a hit transferred at the next edge finds it open.
 - A hit is looked up in the cycle in which it is transferred.
   A hit whose slot is not open, or whose ``gen`` differs from the open track's, is accepted, discarded and counted in the discard counter (saturating at 65535).
-  A discarded word never closes a track.
+  Every discarded word counts, empty and close-only words too, and a discarded word never closes a track.
 - A hit for an open track of the same ``gen`` is counted (unless ``empty``), its hypotheses are dispatched, and if ``last`` is set the slot becomes closing.
 - From the transfer of a closing word until the drain of that window starts, ``hit_ready`` is low.
   The drain starts as soon as a result FIFO entry is reserved for it, and the slot becomes free at the edge at which the drain's first operation is dispatched.
@@ -353,6 +353,7 @@ A slot is free, open or closing.
 - The result carries the fields of the track that the drain belongs to, whatever records enter the slot afterwards.
 
 A sender must see a track record accepted before it sends the track's hits.
+The hit link must keep flowing while a record waits for its slot, because the slot frees only after its closing word.
 A hit link that offers a word for a slot that is not open never waits, so the hit link never depends on the track link.
 
 Timing of the pipeline
@@ -553,7 +554,7 @@ Core reset (``rst_n`` alone)
 - ``hit_ready``, ``trk_ready`` and ``res_valid`` are low during reset and during the clear sweep that follows it.
   The sweep writes 0 to all 256 histogram addresses of every lane in 256 cycles.
   ``hit_ready`` and ``trk_ready`` rise together after the sweep, and a word offered in that first cycle is accepted.
-- Open tracks, the one-entry record register and the result FIFO are lost.
+- Open tracks, the one-entry record register and the result FIFO are lost, and the discard counter and the refused flag are cleared.
   Hits that arrive afterwards for a lost track are discarded and counted, since their slot is free or holds a newer ``gen``.
 - Tables keep their contents.
 - ``pt_out_valid`` is low from the assertion of ``rst_n`` until the first word carried after it.

@@ -1,0 +1,101 @@
+Penang-BPE design review
+========================
+
+The plan was reviewed against the requirements by working concrete cases through it.
+Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
+R1 to R11 come from the first review and R12 to R17 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 32-hit tracks half the cycles are drains, which read no table word, so the power virus drew about 14 mW less SRAM power than the block can.
+     - high
+     - The workload offers 512-hit tracks (94% hypothesis cycles), distinct consecutive bins in each lane, ``pt_in_valid`` high every cycle; the throughput goal is 1,088 cycles per track.
+     - bench ``test=workload``; sign-off power and ir
+   * - R2
+     - A drain that only read left track A's counts in the window, and the next track in the slot counted on top of them.
+     - high
+     - A drain operation reads and clears, and forwards zero to the three operations behind it.
+     - bench ``test=slot_reuse``
+   * - R3
+     - A record for a just-closed slot rewrote the fields that the closing track's last hit and its result still used.
+     - medium
+     - Records wait in a one-entry register until the slot is free, and the result carries its own copy of the fields.
+     - bench ``test=slot_reuse``
+   * - R4
+     - At 6 lanes 8 direction bins, 32 columns and 3 slots need 768 table words, not 512.
+     - medium
+     - ``LANES`` stays 8; below 8 the direction bins are cut to 4 and the throughput goal is derived again.
+     - trial synthesis cell count in the run records
+   * - R5
+     - Holding ``pt_out_valid`` low through the 256-cycle sweep lost about 256 words of a bus that has no ready.
+     - high
+     - The pass-through follows the reset alone; the first word carried is the one sampled at E3.
+     - bench ``test=core_reset``
+   * - R6
+     - After a reset a hit for a lost track waited for its tag forever and blocked the hit link.
+     - high
+     - A hit for a slot that is not open is accepted, discarded and counted.
+     - bench ``test=core_reset``
+   * - R7
+     - Table-write frames arriving during the sweep or with ``res_ready`` low had nowhere to go.
+     - high
+     - A four-frame command FIFO with a sticky overflow flag; table writes ride in drain, clear and idle slots.
+     - bench ``test=ring``
+   * - R8
+     - ``mbist_en`` held high through a reset either never started BIST or raised ``*_BIST_EN`` during sweep writes.
+     - medium
+     - BIST follows the level of ``mbist_en``; the sweep runs only after BIST; an assertion beside each macro checks the idle cycles.
+     - bench ``test=mbist``
+   * - R9
+     - The power split put 85 of 100 mW in the SRAMs, against 54 mW from the Liberty.
+     - medium
+     - 110 mW, half in standard cells; strap widths and the multipliers' density cap come from the first IR map.
+     - sign-off power and ir
+   * - R10
+     - Below about 533,000 um2 of standard cells the core at 52% and 1.2:1 is narrower than the macro columns and channels.
+     - medium
+     - The channels narrow down to about 450,000 um2, and below that the lane rows are drawn again.
+     - trial synthesis area and the floorplan run record
+   * - R11
+     - A frame passes the chip in one ``ring_clk``, long before the core can answer a read.
+     - high
+     - A read latches its answer in a ring-side register, and a later frame carries it out.
+     - bench ``test=ring``
+   * - R12
+     - The slot was freed only after the peak finder finished, so the first hits of the next track in the slot found no open tag and were discarded, and a short track's closing word with them; the slot then never closed and ``trk_ready`` stayed low.
+     - high
+     - The slot is freed when its drain starts, and no hit is accepted between a closing word and that point.
+     - bench ``test=slot_reuse``, ``test=model``
+   * - R13
+     - A second drain starting before the first drain's last count reached the peak finder overwrote the tag, hit count and window of the result in progress.
+     - high
+     - The peak finder queues the fields of each drain in flight and moves them with the divider's operands at the last bin.
+     - bench ``test=slot_reuse``
+   * - R14
+     - An asynchronous reset assertion near a clock edge changed table address and enable inside an access, so tables that should survive the reset could be damaged.
+     - high
+     - Registers that drive SRAM pins have no asynchronous reset and clear at the next edge; only port valid, ready and control state clear at once.
+     - RTL structure; sign-off equivalence and crossings
+   * - R15
+     - A track without hits could never close, so its slot hung and blocked the track link.
+     - medium
+     - A close-only word (``last`` and ``empty``) closes a track without hypotheses or a hit count; the empty result is specified.
+     - bench ``test=empty``
+   * - R16
+     - A reset of one side cleared held command or answer data that the other side was about to sample.
+     - high
+     - The held command and answer registers have no reset and change only while the handshake is idle.
+     - bench ``test=ring_reset``, ``test=core_reset``
+   * - R17
+     - After a core reset, the remaining hits of a lost track were counted into the next track with the same tag, and its last word closed that track.
+     - high
+     - A generation bit in records and hits; a hit whose ``gen`` differs from the open track's is discarded and counted.
+     - bench ``test=core_reset``, ``test=empty``

@@ -1,0 +1,192 @@
+Penang-BPE plan
+===============
+
+Penang-BPE is the backprojection datapath of the plate processor of a quartz-plate Cherenkov detector.
+It accepts pixel hits and track records on the west edge, expands every hit into 16 edge-reflection hypotheses, counts candidate track times in histograms in eight lanes, and returns one result per track on the east edge.
+It is one flat level in IHP SG13G2 with 16 SRAMs and about 31,000 standard cells, clocked at 120.24 MHz (8.316 ns), three times the 40.08 MHz bunch clock.
+The ports, words, arithmetic, resets and ring frames are given in the interface specification.
+This note gives the units, the floorplan, the clocks and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Function
+   * - ``bpe``
+     - top level, reset synchronizers, lane array
+   * - ``bpe_ingress``
+     - hit register, track record register, four track slots in flops, discard counter
+   * - ``bpe_geometry``
+     - depth from one 16x16 multiply in two stages, time relative to the window
+   * - ``bpe_dispatch``
+     - hypothesis slots, drains, clear sweep and ring table accesses, output register copied for the north and south lane groups
+   * - ``bpe_control``
+     - reset sweep, BIST entry and exit, ring command execution, status register
+   * - ``bpe_lane``
+     - table read, 16x16 multiply in two stages, subtraction, binning, angle check, histogram read-modify-write with three-deep forwarding
+   * - ``bpe_peak``
+     - adder tree over the lanes, running three-bin sum and maximum, sequential divider, four-entry result FIFO
+   * - ``bpe_ring``, ``bpe_ring_core``
+     - ring framing, command FIFO, four-phase crossing with held data, read-back register
+   * - ``bpe_mbist``
+     - March C- sequencer broadcasting to an interface beside each SRAM
+   * - ``bpe_passthrough``
+     - the readout bus's two register stages
+   * - wrappers
+     - ``bpe_table_ram``, ``bpe_hist_ram``, ``bpe_clock_gate``, ``bpe_sync``, ``bpe_reset_sync``
+
+Each lane owns a 512x32 single-port table (``RM_IHPSG13_1P_512x32_c2_bm_bist``) and a 256x16 two-port histogram (``RM_IHPSG13_2P_256x16_c2_bm_bist``).
+The histogram's port B reads and port A writes.
+Both macros have ``A_DLY`` and ``B_DLY`` tied to 1, as their datasheet asks.
+
+Sizing
+------
+
+The table index is ``{dir_bin, column, slot}``, 3, 5 and 1 bits at 8 lanes, which fills the 512 words exactly.
+Below 8 lanes a hit needs three slots and the slot takes 2 bits, so only four direction bins fit.
+``LANES`` therefore stays 8 unless trial synthesis lands far from 31,000 cells.
+
+A track of ``H`` hits costs ``ceil(16/LANES) * H`` dispatch cycles for its hypotheses and 64 for its drain.
+With 512-hit tracks at 8 lanes that is 1,088 cycles per track, 9.05 us, and hypotheses fill 94% of the cycles.
+
+The 16-cycle bound
+------------------
+
+A hit accepted at edge 0 reaches the dispatch register at edge 3 and the lane's write register at edge 12, so its first histogram write lands at edge 13.
+Slot 1 follows one cycle later and lands at edge 14, and at 6 lanes slot 2 lands at edge 15.
+The bound of 16 cycles holds with two cycles to spare at 8 lanes and one at 6.
+An assertion in the lane checks that each operation writes exactly nine edges after it enters the lane.
+
+SRAM read paths
+---------------
+
+The slow-corner Liberty (1.08 V, 125 C) gives a clock-to-output of 6.38 to 6.52 ns for the table and 5.07 to 5.21 ns for the histogram, depending on load.
+With the 5% late derate and 0.25 ns of setup uncertainty the budget is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Macro
+     - Derated
+     - Uncertainty and setup
+     - Left for wire and skew
+   * - table ``A_DOUT`` to L1
+     - 6.52 ns
+     - 6.85 ns
+     - 0.40 ns
+     - 1.07 ns
+   * - histogram ``B_DOUT`` to C
+     - 5.21 ns
+     - 5.47 ns
+     - 0.40 ns
+     - 2.45 ns
+
+The table word therefore goes into a bare register (L1) with no logic before it, and the lane's logic sits beside the macro's pin edge.
+The count register C takes the histogram word and the three forwarding candidates, and the select is decoded one stage earlier.
+Address and enable setup at the macros is 0.31 to 0.97 ns, so the L0 and B registers drive the macros directly.
+Hold at the macros' address pins is up to 0.85 ns at the slow corner, so hold repair needs a margin at the SRAM inputs.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Inside, after 0.25 ns uncertainty
+   * - hit and track inputs to the I register
+     - 3.3 ns
+     - 4.77 ns
+   * - result register to ``res_data``
+     - 3.0 ns
+     - 5.07 ns
+   * - ``pt_in`` to stage 1, stage 2 to ``pt_out``
+     - 4.2 ns
+     - 3.87 ns
+   * - ring pins
+     - 40 ns
+     - 59.75 ns
+
+The pass-through's first stage sits at the top of channel P and its second at the bottom, so the 1,650 um run between them has a whole cycle.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.2:1 at 52% utilization.
+The macros take 1,097,900 um2 (8 x 416.64 x 191.34 plus 8 x 419.95 x 136.97).
+With ``A`` um2 of standard cells after scan, clock tree and repair the core is ``(A + 1,097,900) / 0.52`` um2.
+For the plan's 600,000 um2 that is 3.27 mm2, about 1,980 x 1,650 um, and the die adds a 10 um margin.
+The outline is set again from the first routed area when the RTL is frozen.
+
+From north to south the core holds:
+
+- histograms 0 to 3 (R0, pins down),
+- band N with the logic of lanes 0 to 3,
+- tables 0 to 3 (MX, pins up),
+- the spine,
+- tables 4 to 7 (R0, pins down),
+- band S with the logic of lanes 4 to 7,
+- histograms 4 to 7 (MX, pins up).
+
+Both macros of a lane face its logic, so table words and counts travel a few tens of microns.
+The macros stand in four columns of 420 um, and the channels between them are A (60 um), P (140 um, centre) and B (60 um).
+The dispatch copies and the peak finder's gather pass the table rows through A and B, and the pass-through bus runs in P on Metal2 and Metal4.
+The columns and channels need 1,940 um, so the arrangement holds down to about 533,000 um2 of standard cells.
+Down to about 450,000 um2 A and B narrow to 40 um and P to 120 um, and below that the lane rows are drawn again before the outline is frozen.
+
+The macros' heights add up to 657 um, which leaves about 990 um for the two bands and the spine.
+The spine holds ingress, geometry, dispatch, ring and BIST at the west end, and the peak finder and result FIFO at the east end.
+Macros are flush with the core edge where they meet it, soft blockages keep the channel mouths clear, and a keep-out of about 10 um lies along each pin edge.
+
+Pins follow the data flow: hits, tracks, ring, clocks, resets and test inputs on the west edge, results on the east edge, ``pt_in`` at the centre of the north edge and ``pt_out`` with the scan outputs at the centre of the south edge.
+
+Clocks
+------
+
+``clk`` enters on the west edge at spine height and drives everything but the ring interface.
+Its tree balances the SRAM clock pins against the lane registers, and the skew target is 0.6 ns.
+Clock gates sit on each lane, on the peak finder, on the BIST sequencer and on the pass-through data registers.
+``ring_clk`` (10 MHz) drives the ring interface alone.
+Only the four-phase request and acknowledge and the reset synchronizers cross between the two clocks, each bounded by one core period.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - ``clk`` 8.316 ns, ``ring_clk`` 100 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - mbist
+     - ``clk`` 8.316 ns, ``ring_clk`` 100 ns
+     - ``scan_en`` 0, ``test_mode`` 0, ``mbist_en`` 1
+   * - shift
+     - both 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+
+Full scan uses eight chains: chains 0 to 6 in the ``clk`` domain, stitched by location, and chain 7 in the ``ring_clk`` domain.
+
+Power grid and IR drop
+----------------------
+
+The limits are 2% per rail and 1.5% at every clock-tree cell, both at 1.25 times the power virus's power.
+Static drop is linear in current, so sign-off holds 1.6% (17.3 mV at 1.08 V) at the virus's own power, and our own script holds clock-tree cells to 1.2% (13.0 mV).
+The block is one level, so the whole of the limit belongs to it, counted from the taps where the chip's TopMetal2 rails drop in.
+
+- Supply enters only at five taps per rail on TopMetal1, VDD and VSS side by side and 30 um wide, at 1/6, 1/2 and 5/6 of the north edge and 1/4 and 3/4 of the south edge.
+- Metal1 rails join TopMetal1 straps by via stacks, and TopMetal1 carries no signal.
+- Metal5 straps cross the macros' Metal4 supply pins and spread current sideways near the taps, and Metal5 stays open in the spine and bands for horizontal buses.
+- The slow-corner Liberty gives 56.4 pJ per lane per cycle for the three SRAM accesses, 54 mW for the SRAMs in the virus.
+  Flop clock pins add about 15 mW and the datapaths more, so we plan for 110 mW (102 mA per rail), half of it in standard cells.
+
+The first IR map decides strap widths near the taps and how much Metal5 the bands keep for signals.
