@@ -430,7 +430,7 @@ Results leave in the order in which their drains started.
 The pass-through bus
 --------------------
 
-``pt_in_data`` and ``pt_in_valid`` sampled at edge ``n`` appear on ``pt_out_data`` and ``pt_out_valid`` after edge ``n + 2``.
+``pt_in_data`` and ``pt_in_valid`` sampled at edge ``n`` appear on ``pt_out_data`` and ``pt_out_valid`` after edge ``n + 1``, so the receiver samples them at edge ``n + 2``, two cycles after the sender.
 ``pt_out_data`` keeps the last carried word while ``pt_out_valid`` is low.
 The pass-through follows the core reset alone, not the clear sweep that follows it.
 
@@ -439,8 +439,9 @@ The ring
 
 The block is one chip in a daisy chain of 18.
 Bytes arrive on ``ring_in_data`` with ``ring_in_valid`` and leave one ``ring_clk`` cycle later on ``ring_out_data`` with ``ring_out_valid``.
-A frame is eight bytes with ``ring_in_valid`` high in eight consecutive cycles.
-A gap ends a frame, and a frame cut short by a gap is forwarded and otherwise ignored.
+A frame is eight bytes with ``ring_in_valid`` high in eight consecutive cycles, and a ninth consecutive byte starts the next frame.
+A gap ends a frame.
+A frame cut short by a gap is forwarded as far as it came, with its hop count decremented and, if it is addressed here, with status and read-back in the bytes that it carried, and its command is ignored.
 
 .. list-table:: Frame
    :header-rows: 1
@@ -482,7 +483,7 @@ Frames addressed elsewhere leave otherwise unchanged.
      - writes the data to word ``addr`` of the table of every lane whose mask bit is set
    * - 2
      - TABLE_READ
-     - reads word ``addr`` of the table of one lane into the read-back register
+     - reads word ``addr`` of the table of one lane into the read-back register (0 for a lane number of ``LANES`` or more)
    * - 3
      - STATUS_READ
      - reads the status register into the read-back register
@@ -494,9 +495,11 @@ Frames addressed elsewhere leave otherwise unchanged.
      - ignored
 
 Commands 1 to 4 enter a command FIFO of four frames on the ring side when the frame's last byte arrives.
-A command that finds the FIFO full is dropped and sets the sticky overflow flag.
+A command that finds the FIFO full is dropped and sets the sticky overflow flag, even if an entry leaves in the same cycle.
+CLEAR clears the overflow flag when it enters the FIFO.
 The FIFO is emptied in order into the core by a four-phase request and acknowledge with held data, one command at a time.
-A read sets the read-pending flag when it enters the FIFO, and its answer clears it when it is latched into the read-back register.
+The read-pending flag is set from the moment a read enters the FIFO until every read in the FIFO or in flight has its answer latched in the read-back register.
+The status byte and the read-back register are copied together when byte 1 of a frame addressed here passes, so one frame carries a consistent pair.
 A frame passes the chip long before the core can answer, so a read's answer is carried out by a later frame addressed to this chip.
 
 .. list-table:: Ring status (byte 2 of a frame addressed to this chip)
@@ -526,15 +529,13 @@ A frame passes the chip long before the core can answer, so a read's answer is c
      - refused: a ring command reached the core during BIST
    * - 21
      - clear sweep running
-   * - 22
-     - ``mbist_done``
-   * - 23
-     - ``mbist_fail``
-   * - 31:24
+   * - 31:22
      - 0
 
+The BIST result is seen only on ``mbist_done`` and ``mbist_fail``, because a STATUS_READ during BIST is refused.
+
 A table write takes the table port for one cycle.
-It is dispatched in the next cycle without a hypothesis (a drain, clear or idle cycle), and the ingress holds back one hit if needed so that it waits at most three cycles.
+Once it reaches the dispatch it takes the next cycle without a hypothesis (a drain, clear or idle cycle), and the ingress holds back one hit if needed, so it waits there at most three cycles.
 A table read is dispatched alike, and its word is latched at the table word register.
 Hits accepted after the core acknowledges a write use the new word, and hits whose hypotheses were already dispatched use the old one.
 For a hit accepted while the write is in progress the order is free.
@@ -567,10 +568,11 @@ Ring reset (``ring_rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - ``ring_out_valid`` is low, ring input is ignored, the command FIFO is emptied and the flags and the read-back register are cleared.
-  The first frame read after the reset starts at ``E3`` or later.
+  The first frame read after the reset starts at ``E3`` or later, and a frame already running at ``E3`` is ignored up to its next gap.
 - The request and acknowledge levels are 0 in reset, so no reset creates a request.
   The held command register has no reset and changes only while the handshake is idle.
-  A command whose request was already seen by the core completes with the held data, and the ring side waits for the acknowledge to fall before its next request.
+  A command whose request was already seen by the core completes with the held data.
+  If the request has fallen before the command completes, the core raises no acknowledge for it, and the ring side waits for the acknowledge to be low before its next request.
 - The core is not affected.
 
 Memory BIST

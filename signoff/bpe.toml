@@ -1,0 +1,94 @@
+include = "signoff/bpe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bpe.v"
+def = "build/flow/bpe_final.def"
+gds = "build/flow/bpe_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+# PORTS WITHOUT A LOCKED BUDGET
+[[timing.port]]
+name = "mbist_en"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "res_ready"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*_ready"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0.0, 39.6]
+output_pct = [0.0, 39.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous resets, released through two-stage synchronizers in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the resets straight from the ports during scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cmd_req", "u_ring_core.cmd_ack"]
+reason = "four-phase request and acknowledge levels between clk and ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cmd_opcode", "u_ring.cmd_mask", "u_ring.cmd_addr", "u_ring.cmd_data", "u_ring_core.rsp_data"]
+reason = "held data, stable while the request or acknowledge that qualifies it is high"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -1,0 +1,18 @@
+// Behavioural clock gate for simulation: enable latched while the clock is low.
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable_latched;
+
+  /* verilator lint_off LATCH */
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
