@@ -1,0 +1,35 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := check
+
+SIGNOFF_CONFIG := signoff/bpe.toml
+SIGNOFF_OUT := build/signoff
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/eqcheck.mk
+
+.PHONY: check test-model function early check-floorplan signoff clean
+
+# CI
+check: test-model function place eqcheck early check-floorplan
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+# Each signoff run gets a folder of its own, since a run empties its folder first.
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/bpe_placed.def --out $(SIGNOFF_OUT)/early
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk
+
+# SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bpe
+
+clean:
+	rm -rf build/synth build/flow build/eqcheck build/signoff

@@ -1,0 +1,51 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# DESIGN
+export DESIGN_NAME = bpe
+export DESIGN_NICKNAME = bpe
+export PLATFORM = ihp-sg13g2
+
+# Synthesis runs on its own, so the flow starts from its netlist.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bpe.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# MACROS
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# CORNERS
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The outline comes from the netlist's area (floorplan.py), written where the flow builds.
+export FLOORPLAN_GEOMETRY = $(WORK_HOME)/geometry/bpe.tcl
+-include $(WORK_HOME)/geometry/bpe.mk
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+# The keep-outs and channel blockages of macros.tcl replace the macro placer's halos.
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/taps.tcl
+
+# PLACE
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+# The cell library's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTE
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

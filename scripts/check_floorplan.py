@@ -1,0 +1,468 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow settings of bpe to its floorplan and scan targets."""
+
+import argparse
+import collections
+import os
+import re
+import sys
+
+# TARGETS
+ASPECT = 1.2
+ASPECT_TOLERANCE = 0.01         # relative
+UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 1.0     # points
+KEEPOUT_DEPTH = (9.0, 11.0)     # um along each macro pin edge
+CENTRE_SPAN = 0.1               # north and south pins within this share of the width from the middle
+TAP_WIDTH = 30.0
+MANUFACTURING_GRID = 0.005
+NORTH_TAPS = (1 / 6, 1 / 2, 5 / 6)
+SOUTH_TAPS = (1 / 4, 3 / 4)
+SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
+SUPPLY_PIN_LAYER = "TopMetal1"
+CHIP_LAYER = "TopMetal2"
+TABLE = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+HISTOGRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+CORE_CHAINS = 7
+
+# Sides of the ports, first match wins.
+PIN_SIDES = [("pt_in_*", "north"), ("pt_out_*", "south"), ("scan_out*", "south"), ("res_*", "east"),
+             ("hit_*", "west"), ("trk_*", "west"), ("ring_*", "west"), ("mbist_*", "west"),
+             ("scan_en", "west"), ("test_mode", "west"), ("scan_in*", "west"), ("clk", "west"),
+             ("rst_n", "west")]
+
+# Expected orientation (DEF names) and row of each macro by lane.
+MACRO_ROWS = {(HISTOGRAM, True): ("N", 0), (TABLE, True): ("FS", 1),
+              (TABLE, False): ("N", 2), (HISTOGRAM, False): ("FS", 3)}
+LANE_PATTERN = re.compile(r"lane\w*?[\[_]?(\d+)")
+
+
+def default_lefs():
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    pdk_root = os.environ.get("PDK_ROOT", "/opt/pdk")
+    sram = os.path.join(pdk_root, "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
+    return [os.path.join(flow_home, "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"),
+            os.path.join(flow_home, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"),
+            os.path.join(sram, TABLE + ".lef"), os.path.join(sram, HISTOGRAM + ".lef")]
+
+
+def read_lefs(paths):
+    """Sizes, classes and signal pins (direction, lowest y) of every macro; site sizes."""
+    masters, sites = {}, {}
+    for path in paths:
+        master = site = pin = None
+        properties = False
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] in ("PROPERTYDEFINITIONS", "END") and words[-1] == "PROPERTYDEFINITIONS":
+                    properties = words[0] != "END"
+                elif properties:
+                    continue
+                elif words[0] == "MACRO":
+                    master = masters.setdefault(words[1], {"size": (0, 0), "class": "", "pins": {}})
+                elif words[0] == "SITE" and master is None:
+                    site = words[1]
+                elif words[0] == "SIZE" and site and master is None:
+                    sites[site] = (float(words[1]), float(words[3]))
+                    site = None
+                elif master is None:
+                    continue
+                elif words[0] == "SIZE":
+                    master["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and not pin:
+                    master["class"] = words[1]
+                elif words[0] == "PIN":
+                    pin = {"direction": "INPUT", "low": None, "signal": True}
+                    master["pins"][words[1]] = pin
+                elif words[0] == "DIRECTION" and pin:
+                    pin["direction"] = words[1]
+                elif words[0] == "USE" and pin:
+                    pin["signal"] = words[1] in ("SIGNAL", "CLOCK")
+                elif words[0] == "RECT" and pin:
+                    low = float(words[2])
+                    pin["low"] = low if pin["low"] is None else min(pin["low"], low)
+                elif words[0] == "END" and pin and len(words) > 1 and words[1] in master["pins"]:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] in masters:
+                    master = None
+    return masters, sites
+
+
+def statements(lines):
+    """Joins the lines of a DEF section into statements that end in ';'."""
+    text = []
+    for line in lines:
+        text.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(text)
+            text = []
+
+
+def read_def(path):
+    design = {"components": {}, "pins": collections.defaultdict(list), "blockages": [],
+              "rows": [], "nets": {}, "layers": set(), "regions": 0}
+    section = None
+    body = []
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    design["dbu"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                    design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
+                elif words[0] == "ROW":
+                    design["rows"].append(words)
+                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+                    section, body = words[0], []
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                parse_section(design, section, body)
+                section = None
+            else:
+                body.append(line)
+    return design
+
+
+def parse_section(design, section, body):
+    for statement in statements(body):
+        words = statement.split()
+        if section == "COMPONENTS":
+            match = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            place = (int(match.group(1)), int(match.group(2)), match.group(3)) if match else None
+            design["components"][words[1]] = (words[2], place)
+        elif section == "PINS":
+            direction = re.search(r"\+ DIRECTION (\w+)", statement)
+            for port in re.split(r"\+ PORT", statement)[1:] or [statement]:
+                layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+                place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", port)
+                if not layer or not place:
+                    continue
+                design["layers"].add(layer.group(1))
+                x, y = int(place.group(1)), int(place.group(2))
+                x1, y1, x2, y2 = (int(layer.group(i)) for i in range(2, 6))
+                design["pins"][words[1]].append({
+                    "net": words[4] if len(words) > 4 and words[3] == "NET" else words[1],
+                    "direction": direction.group(1) if direction else "",
+                    "layer": layer.group(1), "x": x, "y": y,
+                    "box": (x + x1, y + y1, x + x2, y + y2)})
+        elif section == "BLOCKAGES":
+            box = [int(n) for n in re.findall(r"\( (-?\d+) (-?\d+) \)", statement) for n in n]
+            if "PLACEMENT" in statement and len(box) == 4:
+                design["blockages"].append(("+ SOFT" in statement or "+ PARTIAL" in statement, tuple(box)))
+            elif "LAYER" in statement:
+                design["layers"].add(words[words.index("LAYER") + 1])
+        elif section == "SPECIALNETS":
+            design["layers"].update(re.findall(r"(?:NEW|ROUTED|FIXED|COVER) (\w+) \d+", statement))
+        elif section == "NETS":
+            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            design["layers"].update(re.findall(r"(?:NEW|ROUTED|FIXED|COVER) (\w+) ", statement))
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Check:
+    def __init__(self):
+        self.misses = []
+        self.passes = []
+
+    def expect(self, condition, passed, missed):
+        (self.passes if condition else self.misses).append(passed if condition else missed)
+        return condition
+
+
+def side_of(x, y, die):
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def lane_of(name):
+    match = LANE_PATTERN.search(name.replace("\\", ""))
+    return int(match.group(1)) if match else None
+
+
+def check_outline(check, design, masters, sites):
+    dbu = design["dbu"]
+    die = design["die"]
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    check.expect(abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
+                 f"outline ratio {ratio:.4f}",
+                 f"outline ratio {ratio:.4f} is not {ASPECT} within {100 * ASPECT_TOLERANCE:g}%")
+
+    if not check.expect(design["rows"], "rows present", "the DEF has no rows"):
+        return None
+    left = bottom = float("inf")
+    right = top = float("-inf")
+    for row in design["rows"]:
+        site_width, site_height = sites[row[2]]
+        x, y, columns, rows = int(row[3]), int(row[4]), int(row[7]), int(row[9])
+        step_x = int(row[11]) if len(row) > 11 else round(site_width * dbu)
+        step_y = int(row[12]) if len(row) > 12 else round(site_height * dbu)
+        left, bottom = min(left, x), min(bottom, y)
+        right = max(right, x + columns * step_x)
+        top = max(top, y + (rows - 1) * step_y + round(site_height * dbu))
+    core = (left, bottom, right, top)
+    used = 0.0
+    for master, _ in design["components"].values():
+        width, height = masters[master]["size"]
+        used += width * height
+    core_area = (right - left) * (top - bottom) / dbu ** 2
+    utilization = 100 * used / core_area
+    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"utilization {utilization:.2f}%",
+                 f"utilization {utilization:.2f}% is not {UTILIZATION:g}% within "
+                 f"{UTILIZATION_TOLERANCE:g} point")
+    return core
+
+
+def check_macros(check, design, masters, core):
+    dbu = design["dbu"]
+    macros = {(master, lane_of(name)): (name, place)
+              for name, (master, place) in design["components"].items() if master in (TABLE, HISTOGRAM)}
+    expected = {(master, lane) for master in (TABLE, HISTOGRAM) for lane in range(8)}
+    complete = check.expect(set(macros) == expected, "16 macros, one table and one histogram per lane",
+                            f"macros found {sorted(macros, key=str)}, expected a table and a histogram "
+                            f"for lanes 0 to 7")
+
+    rows = collections.defaultdict(set)
+    keepouts = [box for soft, box in design["blockages"] if not soft]
+    for (master, lane), (name, place) in sorted(macros.items(), key=str):
+        if lane not in range(8):
+            continue
+        x, y, orient = place
+        want, row = MACRO_ROWS[(master, lane < 4)]
+        check.expect(orient == want, f"{name} {orient}", f"{name} is {orient}, expected {want}")
+        grid = round(MANUFACTURING_GRID * dbu)
+        check.expect(x % grid == 0 and y % grid == 0, f"{name} on the manufacturing grid",
+                     f"{name} is off the {MANUFACTURING_GRID:g} um grid")
+        rows[row].add(y)
+        width, height = (round(v * dbu) for v in masters[master]["size"])
+
+        # Keep-out strip along the edge that holds the pins.
+        lows = [p["low"] for p in masters[master]["pins"].values() if p["signal"] and p["low"] is not None]
+        pins_at_bottom = bool(lows) and min(lows) < 1.0
+        edge_low = pins_at_bottom == (orient in ("N", "FN"))
+        edge = y if edge_low else y + height
+        found = [(b[3] - b[1]) / dbu for b in keepouts
+                 if b[0] <= x + dbu and b[2] >= x + width - dbu and (b[3] if edge_low else b[1]) == edge]
+        check.expect(any(KEEPOUT_DEPTH[0] <= depth <= KEEPOUT_DEPTH[1] for depth in found),
+                     f"{name} keep-out at its pin edge",
+                     f"{name} has no keep-out of {KEEPOUT_DEPTH[0]:g} to {KEEPOUT_DEPTH[1]:g} um "
+                     f"along its pin edge")
+
+    if not complete:
+        return
+    row_y = [rows[r] for r in range(4)]
+    check.expect(all(len(ys) == 1 for ys in row_y), "macro rows aligned", "a macro row is not aligned")
+    heights = [max(ys) for ys in row_y]
+    check.expect(heights == sorted(heights, reverse=True),
+                 "rows north to south: histograms 0-3, tables 0-3, tables 4-7, histograms 4-7",
+                 "macro rows are out of order north to south")
+    for master in (TABLE, HISTOGRAM):
+        for half in (0, 4):
+            xs = [macros[(master, lane)][1][0] for lane in range(half, half + 4)]
+            check.expect(xs == sorted(xs), f"{master} lanes {half}-{half + 3} west to east",
+                         f"{master} lanes {half} to {half + 3} are not in column order")
+    if core:
+        hist_height = round(masters[HISTOGRAM]["size"][1] * dbu)
+        north = macros[(HISTOGRAM, 0)][1][1] + hist_height
+        south = macros[(HISTOGRAM, 4)][1][1]
+        west = min(macros[(m, lane)][1][0] for m in (TABLE, HISTOGRAM) for lane in (0, 4))
+        east = max(macros[(m, lane)][1][0] + round(masters[m]["size"][0] * dbu)
+                   for m in (TABLE, HISTOGRAM) for lane in (3, 7))
+        check.expect((north, south, west, east) == (core[3], core[1], core[0], core[2]),
+                     "macros flush with the core edges",
+                     "the outer macros are not flush with the core edges")
+
+
+def check_pins(check, design):
+    die = design["die"]
+    width = die[2] - die[0]
+    for name, ports in sorted(design["pins"].items()):
+        if ports[0]["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
+            continue
+        want = next((side for pattern, side in PIN_SIDES if re.fullmatch(pattern.replace("*", ".*"), name)),
+                    None)
+        port = ports[0]
+        got = side_of(port["x"], port["y"], die)
+        if not check.expect(want == got, f"{name} {got}", f"{name} is on the {got} edge, expected {want}"):
+            continue
+        if want in ("north", "south"):
+            check.expect(abs(port["x"] - die[0] - width / 2) <= CENTRE_SPAN * width,
+                         f"{name} central", f"{name} is not in the centre of the {want} edge")
+        check.expect(port["layer"] in SIGNAL_LAYERS, f"{name} on {port['layer']}",
+                     f"{name} is on {port['layer']}, not on a signal layer")
+
+    # Supply taps: five per rail, VDD and VSS side by side on TopMetal1.
+    dbu = design["dbu"]
+    taps = {"VDD": design["pins"].get("VDD", []), "VSS": design["pins"].get("VSS", [])}
+    for net, ports in taps.items():
+        check.expect(len(ports) == len(NORTH_TAPS) + len(SOUTH_TAPS), f"{net} has {len(ports)} pins",
+                     f"{net} has {len(ports)} pins, expected {len(NORTH_TAPS) + len(SOUTH_TAPS)} taps")
+        for port in ports:
+            box_width = (port["box"][2] - port["box"][0]) / dbu
+            check.expect(port["layer"] == SUPPLY_PIN_LAYER and abs(box_width - TAP_WIDTH) < 0.01,
+                         f"{net} tap on {SUPPLY_PIN_LAYER}",
+                         f"{net} pin on {port['layer']}, {box_width:g} um wide, is no "
+                         f"{TAP_WIDTH:g} um tap on {SUPPLY_PIN_LAYER}")
+    for side, fractions in (("north", NORTH_TAPS), ("south", SOUTH_TAPS)):
+        for fraction in fractions:
+            centre = die[0] + fraction * width
+            pair = [next((p for p in taps[net] if side_of(p["x"], p["y"], die) == side
+                          and abs(p["x"] - centre) <= (TAP_WIDTH + 10) * dbu), None) for net in ("VDD", "VSS")]
+            check.expect(all(pair), f"{side} tap pair at {fraction:.3f} of the width",
+                         f"no VDD and VSS tap pair at {fraction:.3f} of the {side} edge")
+
+
+def check_layers(check, design, settings):
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    check.expect(top == SIGNAL_LAYERS[-1], f"signals up to {top}",
+                 f"MAX_ROUTING_LAYER is '{top}', expected {SIGNAL_LAYERS[-1]}")
+    bottom = settings.get("MIN_ROUTING_LAYER", "")
+    check.expect(bottom in SIGNAL_LAYERS, f"signals from {bottom}",
+                 f"MIN_ROUTING_LAYER is '{bottom}', not one of Metal1 to Metal5")
+    check.expect(CHIP_LAYER not in design["layers"], f"nothing on {CHIP_LAYER}",
+                 f"the layout has shapes on {CHIP_LAYER}, which belongs to the chip")
+
+
+def check_scan(check, design, masters, settings):
+    for hook in ("POST_FLOORPLAN_TCL", "POST_GLOBAL_PLACE_TCL"):
+        check.expect(bool(settings.get(hook)), f"{hook} set", f"{hook} is not set, so scan is left out")
+    flops = [name for name, (master, _) in design["components"].items() if re.search(r"_s?df", master)]
+    plain = [name for name in flops if "_sdf" not in design["components"][name][0]]
+    check.expect(flops and not plain, f"{len(flops)} flip-flops, all scan flops",
+                 f"{len(plain)} of {len(flops)} flip-flops are no scan flops, such as {plain[:3]}")
+
+    # Chains: walk each from scan_in[k] over SCD and Q to scan_out[k].
+    pin_net = {ports[0]["net"]: name for name, ports in design["pins"].items()}
+    drivers = {}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            if component == "PIN":
+                continue
+            master = masters[design["components"][component][0]]
+            if master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                drivers[net] = component
+    q_net = {}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            if pin == "Q":
+                q_net[component] = net
+    port_nets = {name: ports[0]["net"] for name, ports in design["pins"].items()}
+
+    # The clock of a flop is the input port found back through buffers and clock gates.
+    clock_input = {}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            if component != "PIN" and pin in ("CLK", "A"):
+                clock_input.setdefault(component, net)
+
+    def clock_port(component):
+        net = clock_input.get(component)
+        for _ in range(64):
+            if net is None:
+                return None
+            if net in pin_net and design["pins"][pin_net[net]][0]["direction"] == "INPUT":
+                return pin_net[net]
+            net = clock_input.get(drivers.get(net))
+        return None
+
+    # Repair may have put buffers into a chain, so each step looks through them.
+    buffer_output = {}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            if component != "PIN" and pin in ("X", "Y") and re.search(
+                    r"_(buf|inv)_", design["components"][component][0]):
+                buffer_output[component] = net
+    loads_of = collections.defaultdict(list)
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            loads_of[net].append((component, pin))
+
+    def next_stage(net, end):
+        frontier, seen = [net], set()
+        while frontier:
+            net = frontier.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net == end:
+                return "end"
+            for component, pin in loads_of[net]:
+                if pin == "SCD":
+                    return component
+                if pin == "A" and component in buffer_output:
+                    frontier.append(buffer_output[component])
+        return None
+
+    visited = set()
+    for chain in range(CORE_CHAINS + 1):
+        end = port_nets.get(f"scan_out[{chain}]")
+        net, length, clocks = port_nets.get(f"scan_in[{chain}]"), 0, set()
+        stage = next_stage(net, end) if net else None
+        while stage not in (None, "end") and stage not in visited:
+            visited.add(stage)
+            clocks.add(clock_port(stage))
+            length += 1
+            net = q_net.get(stage)
+            stage = next_stage(net, end) if net else None
+        want = "ring_clk" if chain == CORE_CHAINS else "clk"
+        check.expect(stage == "end" and length > 0 and clocks == {want},
+                     f"chain {chain}: {length} flops on {want}",
+                     f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}] over "
+                     f"{want} flops alone (walked {length}, clocks {sorted(map(str, clocks))})")
+    scan_flops = len(flops) - len(plain)
+    check.expect(len(visited) == scan_flops, "every scan flop in a chain",
+                 f"{scan_flops - len(visited)} of {scan_flops} scan flops are in no chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", default="build/flow/bpe_placed.def", help="placed DEF")
+    parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology, cell and macro LEF")
+    parser.add_argument("-v", "--verbose", action="store_true", help="print what passed too")
+    args = parser.parse_args()
+
+    for path in [args.def_file, args.config] + args.lef:
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan: FAIL, cannot read {path}")
+    masters, sites = read_lefs(args.lef)
+    design = read_def(args.def_file)
+    settings = read_settings(args.config)
+    unknown = {master for master, _ in design["components"].values()} - set(masters)
+    if unknown:
+        sys.exit(f"check_floorplan: FAIL, no LEF for {sorted(unknown)[:5]}")
+
+    check = Check()
+    core = check_outline(check, design, masters, sites)
+    check_macros(check, design, masters, core)
+    check_pins(check, design)
+    check_layers(check, design, settings)
+    check_scan(check, design, masters, settings)
+
+    if args.verbose:
+        for line in check.passes:
+            print(f"pass: {line}")
+    for line in check.misses:
+        print(f"miss: {line}")
+    print(f"check_floorplan: {len(check.passes)} passed, {len(check.misses)} failed")
+    return 1 if check.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
