@@ -1,4 +1,4 @@
-// Restoring divider for the peak centroid, three quotient bits per cycle.
+// Restoring divider for the peak centroid, one quotient bit per cycle.
 module bpe_divider (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,12 +9,12 @@ module bpe_divider (
   output logic [8:0]  quotient
 );
 
-  localparam int STEP = 3;
+  localparam int STEP = 1;
   localparam int ROUNDS = 9 / STEP;
 
   logic [20:0] remainder;
   logic        low_bit;                          // dividend[0], the only dividend bit still to come
-  logic [1:0]  round;
+  logic [3:0]  round;
   logic        active;
 
   // The quotient never exceeds 256, so the division starts with the dividend's upper
@@ -37,15 +37,15 @@ module bpe_divider (
     if (!rst_n) begin
       active <= 1'b0;
       done <= 1'b0;
-      round <= 2'd0;
+      round <= 4'd0;
     end else begin
       done <= 1'b0;
       if (start) begin
         active <= 1'b1;
-        round <= 2'd0;
+        round <= 4'd0;
       end else if (active) begin
-        round <= round + 2'd1;
-        if (round == 2'(ROUNDS - 1)) begin
+        round <= round + 4'd1;
+        if (round == 4'(ROUNDS - 1)) begin
           active <= 1'b0;
           done <= 1'b1;
         end
