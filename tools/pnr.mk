@@ -1,6 +1,7 @@
-# Place and route with laypnr on OpenROAD-flow-scripts, from the synthesized netlist to a placed
-# DEF. Each target redoes its stage when the content of its inputs changes: a sum of the inputs
-# is kept in build/flow/stamps and rewritten only when it differs, so file dates alone redo nothing.
+# Place and route with laypnr on OpenROAD-flow-scripts, from the synthesized netlist to the routed
+# DEF and GDS. Each target redoes its stage when the content of its inputs changes: a sum of the
+# inputs is kept in build/flow/stamps and rewritten only when it differs, so file dates alone redo
+# nothing.
 
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VIEWER ?= openroad
@@ -18,6 +19,8 @@ PNR_LEFS = $(PNR_PLATFORM)/lef/sg13g2_tech.lef $(PNR_PLATFORM)/lef/sg13g2_stdcel
 	$(foreach sram,$(PNR_SRAMS),$(PNR_SRAM)/lef/$(sram).lef)
 PNR_SLOW_LIBS = $(PNR_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(PNR_SRAMS),$(PNR_SRAM)/lib/$(sram)_slow_1p08V_125C.lib)
+PNR_FAST_LIBS = $(PNR_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(PNR_SRAMS),$(PNR_SRAM)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 PNR_WORK := $(abspath $(PNR_BUILD))
 PNR_RESULTS := $(PNR_WORK)/results/ihp-sg13g2/bpe/base
@@ -31,6 +34,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
 
+# The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS replaces the flow's
+# own tree options, so they are repeated from flow/config.mk.
+PNR_TREE_SKEW ?= 0.25
+PNR_TREE = 'CTS_ARGS=-sink_clustering_size $$(CTS_CLUSTER_SIZE) \
+	-distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $(PNR_TREE_SKEW)'
+
 # Runs a command and appends its wall time to the record of the stages.
 timed = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_TIMES)
 
@@ -40,6 +49,9 @@ FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.py fl
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/write_placed.tcl \
 	flow/report_timing.tcl flow/check_placed.tcl
 PICTURE_INPUTS = $(PNR_STAMPS)/place.sum flow/picture.tcl
+CTS_INPUTS = $(PNR_STAMPS)/place.sum flow/port_buffers.tcl flow/cts_repair.tcl flow/report_stage.tcl
+ROUTE_INPUTS = $(PNR_STAMPS)/cts.sum flow/global_route.tcl flow/report_stage.tcl
+FINAL_INPUTS = $(PNR_STAMPS)/route.sum flow/picture_routed.tcl
 
 define content_sum
 	@mkdir -p $(PNR_STAMPS)
@@ -48,12 +60,15 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE floorplan place picture
+.PHONY: FORCE floorplan place picture cts route final
 FORCE:
 
 floorplan: $(PNR_STAMPS)/floorplan.done
 place: $(PNR_STAMPS)/place.done
 picture: $(PNR_STAMPS)/picture.done
+cts: $(PNR_STAMPS)/cts.done
+route: $(PNR_STAMPS)/route.done
+final: $(PNR_STAMPS)/final.done
 
 # The netlist is a prerequisite too, so that a build from scratch runs synthesis first.
 $(PNR_STAMPS)/floorplan.sum: $(PNR_NETLIST) FORCE
@@ -62,6 +77,12 @@ $(PNR_STAMPS)/place.sum: $(PNR_STAMPS)/floorplan.done FORCE
 	$(call content_sum,$(PLACE_INPUTS))
 $(PNR_STAMPS)/picture.sum: $(PNR_STAMPS)/place.done FORCE
 	$(call content_sum,$(PICTURE_INPUTS))
+$(PNR_STAMPS)/cts.sum: $(PNR_STAMPS)/place.done FORCE
+	$(call content_sum,$(CTS_INPUTS))
+$(PNR_STAMPS)/route.sum: $(PNR_STAMPS)/cts.done FORCE
+	$(call content_sum,$(ROUTE_INPUTS))
+$(PNR_STAMPS)/final.sum: $(PNR_STAMPS)/route.done FORCE
+	$(call content_sum,$(FINAL_INPUTS))
 
 # FLOORPLAN
 $(PNR_STAMPS)/floorplan.done: $(PNR_STAMPS)/floorplan.sum
@@ -104,4 +125,70 @@ $(PNR_STAMPS)/picture.done: $(PNR_STAMPS)/picture.sum
 		$(PNR_VIEWER) -exit -no_init -threads $(PNR_CORES) $(abspath flow/picture.tcl) \
 		> $(PNR_WORK)/picture.log 2>&1)
 	test -s $(PNR_WORK)/bpe_placed.png
+	touch $@
+
+# STAGE TIMING
+# The func constraints at the slow and the fast corner, one session each as in sign-off:
+# $(1) is the stage, $(2) its database and $(3) placement or extracted parasitics.
+stage_timing = cd $(PNR_WORK) && rm -f $(1)_timing.rpt && for corner in slow fast; do \
+	if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; scale=1.12; else libs="$(PNR_FAST_LIBS)"; scale=0.88; fi; \
+	STAGE=$(1) CORNER=$$corner CORNER_LIBS="$$libs" CAPACITANCE_SCALE=$$scale STAGE_DB=$(2) \
+	PARASITICS=$(3) SPEF=$(PNR_WORK)/$(1)_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) \
+	RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl RCX_RULES=$(PNR_PLATFORM)/IHP_rcx_patterns.rules \
+	$(PNR_RUN) $(abspath flow/report_stage.tcl) > $(1)_timing_$$corner.log 2>&1 \
+	|| { tail -n 20 $(1)_timing_$$corner.log; exit 1; }; \
+	grep -v -E '^(read |generated-by|\[INFO)' $(1)_timing_$$corner.log >> $(1)_timing.rpt; \
+	done; grep -E '^($(1),|setup|worst|hold|clk|ring_clk)' $(1)_timing.rpt
+
+# Global routing that ends over the adjusted capacity of some gcell edge only warns (GRT-9010),
+# so the total of the final congestion report and the later incremental routes are checked.
+check_overflow = awk '/GRT-0096/ { table = 1 } table && $$1 == "Total" { total = $$NF; table = 0 } \
+	/GRT-9010/ { late++ } END { if (total == "") { print "pnr: no congestion report in " FILENAME; exit 1 } \
+	if (total != 0 || late) { print "pnr: global routing overflow, " total " in the report, " late + 0 " later"; exit 1 } }' $(1)
+
+# The router's own report of the violations left is written, empty when there are none.
+check_drc = test -f $(1) || { echo "pnr: no report $(1)"; exit 1; }; \
+	test ! -s $(1) || { echo "pnr: detailed routing left violations, see $(1)"; exit 1; }
+
+# CLOCK TREE
+$(PNR_STAMPS)/cts.done: $(PNR_STAMPS)/cts.sum
+	rm -f $(PNR_RESULTS)/4_* $(PNR_WORK)/cts_timing*
+	sed -i '/^cts\|^route\|^global_route\|^detailed_route\|^fill\|^final\|^gds\|^picture_routed/d' $(PNR_TIMES)
+	$(call timed,cts,$(ORFS) $(PNR_TREE) do-cts)
+	@grep -E 'CTS-09(01|11|12)|Inserted .* hold buffers|RSZ-0046' $(PNR_WORK)/logs/ihp-sg13g2/bpe/base/4_1_cts.log
+	$(call timed,cts_timing,$(call stage_timing,cts,$(PNR_RESULTS)/4_cts.odb,placement))
+	touch $@
+
+# ROUTE
+# Detailed routing starts only once global routing is free of overflow.
+$(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.sum
+	rm -f $(PNR_RESULTS)/5_* $(PNR_RESULTS)/route.guide $(PNR_WORK)/route_timing*
+	rm -f $(PNR_WORK)/reports/ihp-sg13g2/bpe/base/5_route_drc.rpt*
+	sed -i '/^global_route\|^detailed_route\|^fill\|^route_timing\|^final\|^gds\|^picture_routed/d' $(PNR_TIMES)
+	$(call timed,global_route,$(ORFS) do-5_1_grt)
+	@grep -E '^Total +[0-9]|GRT-9011|RSZ-00(32|38)' $(PNR_WORK)/logs/ihp-sg13g2/bpe/base/5_1_grt.log
+	@$(call check_overflow,$(PNR_WORK)/logs/ihp-sg13g2/bpe/base/5_1_grt.log)
+	$(call timed,detailed_route,$(ORFS) do-5_2_route)
+	@grep -E 'DRT-0199|GRT-0015|ANT-0002' $(PNR_WORK)/logs/ihp-sg13g2/bpe/base/5_2_route.log | tail -n 4
+	@$(call check_drc,$(PNR_WORK)/reports/ihp-sg13g2/bpe/base/5_route_drc.rpt)
+	$(call timed,fill,$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call timed,route_timing,$(call stage_timing,route,$(PNR_RESULTS)/5_route.odb,extracted))
+	touch $@
+
+# FINAL
+# The flow writes the final database and DEF before it extracts, and KLayout merges the GDS
+# of the cells and SRAMs into it.
+$(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sum
+	rm -f $(PNR_RESULTS)/6_* $(PNR_WORK)/bpe_final.*
+	sed -i '/^final\|^gds\|^picture_routed/d' $(PNR_TIMES)
+	$(call timed,final,$(ORFS) do-finish)
+	$(call timed,gds,$(ORFS) do-gds)
+	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/bpe_final.def
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/bpe_final.gds
+	$(call timed,picture_routed,cd $(PNR_WORK) && QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" \
+		DEF=$(PNR_WORK)/bpe_final.def OUTPUT=$(PNR_WORK)/bpe_final.png \
+		$(PNR_VIEWER) -exit -no_init -threads $(PNR_CORES) $(abspath flow/picture_routed.tcl) \
+		> $(PNR_WORK)/picture_routed.log 2>&1)
+	test -s $(PNR_WORK)/bpe_final.png
+	cat $(PNR_TIMES)
 	touch $@
