@@ -44,8 +44,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # CLOCK TREE
 # The cell library's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 400
+export PRE_CTS_TCL = $(FLOW_DIR)/port_buffers.tcl
+# Timing is repaired in the hook, once the constraints are read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export DESIGN_SDC = $(SDC_FILE)
+# Hold into the SRAMs needs this margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 
 # ROUTE
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# The platform script sets the layers for placement, and this one the adjustments for routing.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# FINISH
+# Decap cells break rule M1.b of the kit, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
