@@ -185,6 +185,7 @@ $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sum
 	$(call timed,gds,$(ORFS) do-gds)
 	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/bpe_final.def
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/bpe_final.gds
+	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/bpe_final.v
 	$(call timed,picture_routed,cd $(PNR_WORK) && QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" \
 		DEF=$(PNR_WORK)/bpe_final.def OUTPUT=$(PNR_WORK)/bpe_final.png \
 		$(PNR_VIEWER) -exit -no_init -threads $(PNR_CORES) $(abspath flow/picture_routed.tcl) \

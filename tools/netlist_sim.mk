@@ -1,0 +1,104 @@
+# NETLIST SIMULATION
+# Poppy runs the kit's own cell models, UDPs included, with specify blocks off. FUNCTIONAL selects
+# the SRAM models without timing checks.
+NETSIM_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+NETSIM_NETLIST ?= build/flow/bpe_placed.v
+NETSIM_DIR ?= build/netsim
+NETSIM_THREADS ?= 4
+NETSIM_SEED ?= 1
+NETSIM_RUN = poppy sim -nospecify +define+FUNCTIONAL --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) \
+	--seed $(NETSIM_SEED)
+
+PDK_ROOT ?= /opt/pdk
+NETSIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETSIM_SRAM = $(NETSIM_KIT)/sg13g2_sram
+NETSIM_CELLS = $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+NETSIM_MACROS = $(NETSIM_SRAM)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(NETSIM_SRAM)/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(NETSIM_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+NETSIM_TABLE_CORE = $(NETSIM_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+NETSIM_LIBERTY = $(NETSIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(NETSIM_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(NETSIM_SRAM)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
+NETSIM_CHAIN_CLOCKS = clk,clk,clk,clk,clk,clk,clk,ring_clk
+
+# The stuck cell of the BIST run: table of lane 5 (the testbench names the macro), address 300, bit 17.
+NETSIM_STUCK = --address 300 --bit 17 --value 1
+
+# Copies the netlist into a fresh folder $(1), so that a flow run during the simulation changes nothing.
+define netsim_prepare
+	@test -s $(NETSIM_NETLIST) || { echo "netsim: netlist $(NETSIM_NETLIST) is missing"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(NETSIM_NETLIST) $(1)/netlist.v
+	@echo "$(abspath $(NETSIM_NETLIST))" > $(1)/source.txt
+endef
+
+# Runs testbench $(2) as top $(3) in folder $(1) with more files $(4), and passes only on exit 0
+# together with the line $(5).
+define netsim_simulate
+	@start=$$(date +%s); \
+	$(NETSIM_RUN) --top $(3) $(2) $(1)/netlist.v $(NETSIM_CELLS) $(4) > $(1)/sim.log 2>&1; status=$$?; \
+	grep -E 'ERROR|FAIL|PASS|unknown in|mbist_done|hit_ready rose|reset to hit_ready|^ *[0-9]+  (clk|ring)|chain  clock' $(1)/sim.log | head -n 40; \
+	echo "netsim: $(3) took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	test $$status -eq 0 && grep -qx '$(5)' $(1)/sim.log || { echo "netsim: $(3) failed, see $(1)/sim.log"; exit 1; }
+endef
+
+.PHONY: netsim scan-sim xprop-sim bist-sim netsim-faults
+netsim: scan-sim xprop-sim bist-sim
+
+# SCAN
+scan-sim:
+	$(call netsim_prepare,$(NETSIM_DIR)/scan)
+	python3 scripts/scan_chains.py --netlist $(NETSIM_DIR)/scan/netlist.v $(addprefix --liberty ,$(NETSIM_LIBERTY)) \
+	  --clocks $(NETSIM_CHAIN_CLOCKS) --report $(NETSIM_DIR)/scan/chains.json --include $(NETSIM_DIR)/scan/chains.svh
+	$(call netsim_simulate,$(NETSIM_DIR)/scan,-I $(NETSIM_DIR)/scan tests/netlist/scan_shift_tb.sv,scan_shift_tb,$(NETSIM_MACROS) $(NETSIM_TABLE_CORE),SCAN SHIFT PASS)
+
+# UNKNOWNS AFTER RESET
+xprop-sim:
+	$(call netsim_prepare,$(NETSIM_DIR)/xprop)
+	$(call netsim_simulate,$(NETSIM_DIR)/xprop,tests/netlist/xprop_tb.sv,xprop_tb,$(NETSIM_MACROS) $(NETSIM_TABLE_CORE),XPROP PASS)
+
+# MEMORY BIST
+# The second run must see mbist_fail from a copy of the table model with one stuck cell.
+bist-sim:
+	$(call netsim_prepare,$(NETSIM_DIR)/bist/clean)
+	$(call netsim_simulate,$(NETSIM_DIR)/bist/clean,tests/netlist/bist_tb.sv,bist_tb,$(NETSIM_MACROS) $(NETSIM_TABLE_CORE),BIST CLEAN PASS)
+	$(call netsim_prepare,$(NETSIM_DIR)/bist/stuck)
+	python3 scripts/stuck_bit_model.py --model $(NETSIM_TABLE_CORE) --out $(NETSIM_DIR)/bist/stuck/$(notdir $(NETSIM_TABLE_CORE)) $(NETSIM_STUCK)
+	$(call netsim_simulate,$(NETSIM_DIR)/bist/stuck,+define+STUCK_BIT tests/netlist/bist_tb.sv,bist_tb,$(NETSIM_MACROS) $(NETSIM_DIR)/bist/stuck/$(notdir $(NETSIM_TABLE_CORE)),BIST STUCK BIT PASS)
+
+# BAD INPUTS
+# Each check runs on a faulty copy of the netlist and must fail there.
+NETSIM_FAULTS = $(NETSIM_DIR)/faults
+NETSIM_FAULT = python3 scripts/netlist_fault.py --netlist $(NETSIM_FAULTS)/netlist.v $(addprefix --liberty ,$(NETSIM_LIBERTY))
+NETSIM_AGAIN = $(MAKE) --no-print-directory -f $(NETSIM_MAKEFILE)
+
+# Runs make with arguments $(1), logging to $(2).log, and fails unless that fails with a line
+# that matches $(3), which names the fault.
+define netsim_expect_failure
+	@if $(NETSIM_AGAIN) $(1) > $(2).log 2>&1; then \
+	  cat $(2).log; echo "netsim: '$(1)' passed on a bad input"; exit 1; \
+	elif ! grep -qE '$(3)' $(2).log; then \
+	  tail -n 20 $(2).log; echo "netsim: '$(1)' failed, but not with '$(3)'"; exit 1; \
+	else \
+	  grep -E '$(3)' $(2).log | head -n 3; echo "netsim: $(notdir $(2)) failed as it should"; \
+	fi
+endef
+
+netsim-faults:
+	$(call netsim_prepare,$(NETSIM_FAULTS))
+	$(NETSIM_FAULT) --out $(NETSIM_FAULTS)/broken_chain.v --break-chain 3
+	$(call netsim_expect_failure,scan-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/broken_chain.v NETSIM_DIR=$(NETSIM_FAULTS)/broken_chain,$(NETSIM_FAULTS)/broken_chain,chain 3 is broken)
+	$(NETSIM_FAULT) --out $(NETSIM_FAULTS)/other_clock.v --other-clock 1
+	$(call netsim_expect_failure,scan-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/other_clock.v NETSIM_DIR=$(NETSIM_FAULTS)/other_clock,$(NETSIM_FAULTS)/other_clock,chain 1 crosses into ring_clk)
+	$(NETSIM_FAULT) --out $(NETSIM_FAULTS)/first_stage_last.v --end-on-first-stage 7 --clock ring_clk
+	$(call netsim_expect_failure,scan-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/first_stage_last.v NETSIM_DIR=$(NETSIM_FAULTS)/first_stage_last,$(NETSIM_FAULTS)/first_stage_last,chain 7 ends on the synchronizer first stage)
+	$(NETSIM_FAULT) --out $(NETSIM_FAULTS)/gate_test_low.v --gate-test-low 5
+	$(call netsim_expect_failure,scan-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/gate_test_low.v NETSIM_DIR=$(NETSIM_FAULTS)/gate_test_low,$(NETSIM_FAULTS)/gate_test_low,chain 5: bit [0-9]+ .* came out as)
+	$(NETSIM_FAULT) --out $(NETSIM_FAULTS)/scan_enable_high.v --scan-enable-high 2
+	$(call netsim_expect_failure,scan-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/scan_enable_high.v NETSIM_DIR=$(NETSIM_FAULTS)/scan_enable_high,$(NETSIM_FAULTS)/scan_enable_high,chain 2. capture: position)
+	$(NETSIM_FAULT) --out $(NETSIM_FAULTS)/open_hit_ready.v --float-output hit_ready
+	$(call netsim_expect_failure,xprop-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/open_hit_ready.v NETSIM_DIR=$(NETSIM_FAULTS)/open_hit_ready,$(NETSIM_FAULTS)/open_hit_ready,hit_ready is [xz])
+	$(call netsim_expect_failure,bist-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/netlist.v NETSIM_STUCK="--address 600 --bit 0 --value 1" NETSIM_DIR=$(NETSIM_FAULTS)/unreachable_cell,$(NETSIM_FAULTS)/unreachable_cell,BIST STUCK BIT FAIL)
+	$(call netsim_expect_failure,bist-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/missing.v NETSIM_DIR=$(NETSIM_FAULTS)/missing,$(NETSIM_FAULTS)/missing,missing.v is missing)
