@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff
 include tools/synth.mk
 include tools/pnr.mk
 include tools/eqcheck.mk
+include tools/netlist_sim.mk
 
 .PHONY: check test-model function early check-floorplan signoff clean
 
@@ -28,8 +29,10 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk
 
 # SIGN-OFF
-signoff:
+# The whole run on the routed layout, then the project's own checks of what it does not measure.
+signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bpe
+	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
 
 clean:
 	rm -rf build/synth build/flow build/eqcheck build/signoff
