@@ -10,7 +10,7 @@ include tools/pnr.mk
 include tools/eqcheck.mk
 include tools/netlist_sim.mk
 
-.PHONY: check test-model function early check-floorplan signoff clean
+.PHONY: check test-model function early check-floorplan signoff ir-clock ir-maps skew clean
 
 # CI
 check: test-model function place eqcheck early check-floorplan
@@ -33,6 +33,22 @@ check-floorplan: place
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
+	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe
+
+# Drop at clock-tree cells, IR maps and clock skew, from the voltages and parasitics of one sign-off run
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/bpe
+SKEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+ir-clock:
+	python3 scripts/ir_clock_cells.py --out $(SIGNOFF_RUN)
+
+ir-maps:
+	python3 scripts/ir_map.py --out $(SIGNOFF_RUN)
+
+skew:
+	status=0; for corner in $(SKEW_CORNERS); do \
+		SIGNOFF_RUN=$(SIGNOFF_RUN) CORNER=$$corner openroad -no_splash -no_init -threads 4 -exit flow/check_skew.tcl || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf build/synth build/flow build/eqcheck build/signoff

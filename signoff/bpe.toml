@@ -92,3 +92,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hit_data[34]", "hit_data[35]", "hit_data[36]", "hit_data[37]", "hit_data[38]", "hit_data[39]", "hit_data[40]", "hit_data[41]", "hit_data[42]", "hit_data[43]", "hit_data[44]", "hit_data[45]", "hit_data[46]", "hit_data[47]", "trk_data[58]", "trk_data[59]", "trk_data[60]", "trk_data[61]", "trk_data[62]", "trk_data[63]"]
+reason = "the interface specification reserves these bits of the hit word and the track record, and the block ignores them"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[62]", "res_data[63]"]
+reason = "the interface specification gives these bits of the result word as 0"
