@@ -60,7 +60,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE floorplan place picture cts route final
+.PHONY: FORCE floorplan place picture cts route final views
 FORCE:
 
 floorplan: $(PNR_STAMPS)/floorplan.done
@@ -193,3 +193,25 @@ $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sum
 	test -s $(PNR_WORK)/bpe_final.png
 	cat $(PNR_TIMES)
 	touch $@
+
+# HAND-OFF VIEWS
+# The routed layout's GDS, netlist, DEF and constraints, its LEF abstract and a Liberty view for
+# the slow and the fast corner, each from the parasitics that the route stage extracted.
+PNR_VIEWS ?= build/views
+
+views: $(PNR_STAMPS)/final.done
+	rm -rf $(PNR_VIEWS)
+	mkdir -p $(PNR_VIEWS)
+	cp $(PNR_WORK)/bpe_final.gds $(PNR_WORK)/bpe_final.v $(PNR_WORK)/bpe_final.def $(PNR_VIEWS)/
+	cp $(PNR_WORK)/route_slow.spef $(PNR_VIEWS)/bpe_slow.spef
+	cp $(PNR_WORK)/route_fast.spef $(PNR_VIEWS)/bpe_fast.spef
+	cp constraints/*.sdc $(PNR_VIEWS)/
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; else libs="$(PNR_FAST_LIBS)"; fi; \
+		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_DB=$(PNR_RESULTS)/6_final.odb \
+		SPEF=$(PNR_WORK)/route_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) VIEW_DIR=$(abspath $(PNR_VIEWS)) \
+		$(PNR_RUN) $(abspath flow/write_views.tcl) > $(PNR_VIEWS)/views_$$corner.log 2>&1 \
+		|| { tail -n 20 $(PNR_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	test -s $(PNR_VIEWS)/bpe.lef && test -s $(PNR_VIEWS)/bpe_slow.lib && test -s $(PNR_VIEWS)/bpe_fast.lib
+	ls $(PNR_VIEWS)
