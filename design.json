@@ -60,7 +60,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=slot_reuse",
+      "+test=empty",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=mbist",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",
