@@ -25,14 +25,17 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/bpe_placed.def --out $(SIGNOFF_OUT)/early
 
+# The clock trees and hold repair add about 7% to the placed cell area (R003), and the outline
+# is sized for the routed design, so the placed area is scaled by that before it is judged.
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk --cell-growth 1.07
 
 # SIGN-OFF
 # The whole run on the routed layout, then the project's own checks of what it does not measure.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
+	python3 scripts/check_floorplan.py --def build/flow/bpe_final.def --config flow/config.mk
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe
 
 # Drop at clock-tree cells, IR maps and clock skew, from the voltages and parasitics of one sign-off run

@@ -8,10 +8,10 @@ import re
 import sys
 
 # TARGETS
-UTILIZATION = 0.52          # of the placed design
-# Placement adds port buffers, tie cells and repair buffers, about 5% of the cell area of the
-# scan netlist on the first full netlist (679,959 to 714,946 um2).
-PLACEMENT_GROWTH = 1.05
+UTILIZATION = 0.52          # of the routed design
+# Placement, the clock trees and hold repair add port, tie, clock and repair buffers: 12% of the
+# cell area of the scan netlist in the first routed layout (674,826 to 757,013 um2, run R003).
+ROUTED_GROWTH = 1.12
 ASPECT = 1.2                # die width over die height
 MARGIN_X = 10.08            # core to die, whole sites
 MARGIN_Y = 11.34            # core to die, whole rows, as the rows start on the die's row grid
@@ -166,7 +166,7 @@ def build(args):
     cell_area = sum(area.values())
 
     # OUTLINE
-    core_target = (cell_area * PLACEMENT_GROWTH + macro_area) / UTILIZATION
+    core_target = (cell_area * ROUTED_GROWTH + macro_area) / UTILIZATION
     # (ASPECT h - 2 mx) (h - 2 my) = core area, solved for the die height h
     a = ASPECT
     b = -2 * (MARGIN_X + ASPECT * MARGIN_Y)
@@ -323,7 +323,7 @@ def report(plan):
         f"die                     {die[2]:.2f} x {die[3]:.2f} um, ratio {die[2] / die[3]:.4f}",
         f"core                    {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area:.0f} um2",
         f"utilization, scan flops {100 * used / core_area:.2f} %",
-        f"utilization, placed     {100 * (used + (PLACEMENT_GROWTH - 1) * plan['cell_area']) / core_area:.2f} % "
+        f"utilization, routed     {100 * (used + (ROUTED_GROWTH - 1) * plan['cell_area']) / core_area:.2f} % "
         f"(estimate)",
         f"channels A, P, B        {plan['channel']['A']:.2f}, {plan['channel']['P']:.2f}, "
         f"{plan['channel']['B']:.2f} um",

@@ -12,6 +12,7 @@ ASPECT = 1.2
 ASPECT_TOLERANCE = 0.01         # relative
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0     # points
+FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 KEEPOUT_DEPTH = (9.0, 11.0)     # um along each macro pin edge
 CENTRE_SPAN = 0.1               # north and south pins within this share of the width from the middle
 TAP_WIDTH = 30.0
@@ -161,7 +162,9 @@ def parse_section(design, section, body):
         elif section == "SPECIALNETS":
             design["layers"].update(re.findall(r"(?:NEW|ROUTED|FIXED|COVER) (\w+) \d+", statement))
         elif section == "NETS":
-            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            # Connections come before the first property; routed points after it look alike.
+            connections = statement.split(" + ")[0]
+            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", connections)
             design["layers"].update(re.findall(r"(?:NEW|ROUTED|FIXED|COVER) (\w+) ", statement))
 
 
@@ -195,7 +198,7 @@ def lane_of(name):
     return int(match.group(1)) if match else None
 
 
-def check_outline(check, design, masters, sites):
+def check_outline(check, design, masters, sites, cell_growth):
     dbu = design["dbu"]
     die = design["die"]
     ratio = (die[2] - die[0]) / (die[3] - die[1])
@@ -218,8 +221,10 @@ def check_outline(check, design, masters, sites):
     core = (left, bottom, right, top)
     used = 0.0
     for master, _ in design["components"].values():
+        if master.startswith(FILL_PREFIXES):
+            continue
         width, height = masters[master]["size"]
-        used += width * height
+        used += width * height * (1.0 if master in (TABLE, HISTOGRAM) else cell_growth)
     core_area = (right - left) * (top - bottom) / dbu ** 2
     utilization = 100 * used / core_area
     check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -386,7 +391,7 @@ def check_scan(check, design, masters, settings):
     for net, terms in design["nets"].items():
         for component, pin in terms:
             if component != "PIN" and pin in ("X", "Y") and re.search(
-                    r"_(buf|inv)_", design["components"][component][0]):
+                    r"_(buf|inv|dlygate4sd\d)_", design["components"][component][0]):
                 buffer_output[component] = net
     loads_of = collections.defaultdict(list)
     for net, terms in design["nets"].items():
@@ -435,6 +440,8 @@ def main():
     parser.add_argument("--def", dest="def_file", default="build/flow/bpe_placed.def", help="placed DEF")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
     parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology, cell and macro LEF")
+    parser.add_argument("--cell-growth", type=float, default=1.0,
+                        help="factor on the standard-cell area for what the later stages add")
     parser.add_argument("-v", "--verbose", action="store_true", help="print what passed too")
     args = parser.parse_args()
 
@@ -449,7 +456,7 @@ def main():
         sys.exit(f"check_floorplan: FAIL, no LEF for {sorted(unknown)[:5]}")
 
     check = Check()
-    core = check_outline(check, design, masters, sites)
+    core = check_outline(check, design, masters, sites, args.cell_growth)
     check_macros(check, design, masters, core)
     check_pins(check, design)
     check_layers(check, design, settings)

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something, failed ones too.
+Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise, and area is standard cells without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R001
+     - synthesis
+     - -0.60 (estimate, no repair)
+     - -37.7
+     - 
+     - 
+     - 
+     - 579,534
+     - ``r001_trial_synthesis.rst``
+   * - R002
+     - detailed placement
+     - +1.01 (ideal clocks)
+     - 0
+     - not timed
+     - 
+     - 
+     - 679,959 (scan flops)
+     - ``r002_first_placement.rst``
+   * - R003
+     - GDS and sign-off
+     - +1.088 (slow), +3.379 (fast)
+     - 0
+     - +0.071 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 757,013
+     - ``r003_first_signoff.rst``
