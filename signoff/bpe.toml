@@ -103,3 +103,10 @@ reason = "the interface specification reserves these bits of the hit word and th
 what = "constant_output"
 names = ["res_data[62]", "res_data[63]"]
 reason = "the interface specification gives these bits of the result word as 0"
+
+# POWER VIRUS
+# The window leaves out the table loading through the ring at the start of the run.
+[power]
+workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

@@ -1218,6 +1218,7 @@ module bpe_tb;
     longint span;
     int address;
     int factor;
+    realtime virus_start;
     tracks = 7;
     pt_percent = 100;
     res_mode = 0;
@@ -1237,6 +1238,8 @@ module bpe_tb;
         end
     table_sync(7, address);
 
+    // power window: from the first hit to the last result, without the table loading before it
+    virus_start = $realtime;
     for (int t = 0; t < tracks; t++) begin
       rec = next_record(t % TAGS, urange(100, 60000), 4, urange(0, 65535), urange(600, 1000),
                         loaded_dirs[t % 2]);
@@ -1249,6 +1252,8 @@ module bpe_tb;
     end
     wait_hits_sent();
     wait_results();
+    $display("FIGURE virus_start_ns %0d", longint'(virus_start / 1ns));
+    $display("FIGURE virus_end_ns %0d", longint'($realtime / 1ns));
     if (results_taken != tracks)
       fail($sformatf("%0d results for %0d tracks", results_taken, tracks));
     if (hits_counted != tracks * 512 || discards != 0)
@@ -1592,6 +1597,7 @@ module bpe_tb;
     int address;
     int lane;
     int words_address [6];
+    int words_lane [6];
     pt_percent = 40;
     res_mode = 0;
     start_up();
@@ -1628,7 +1634,8 @@ module bpe_tb;
     // overrun of the command FIFO while the core is held in reset
     for (int i = 0; i < 6; i++) begin
       words_address[i] = 400 + i;
-      read_table(0, words_address[i], previous_words[i]);
+      words_lane[i] = urange(0, 7);
+      read_table(words_lane[i], words_address[i], previous_words[i]);
       for (int l = 0; l < LANES; l++) begin
         table_word[l][words_address[i]] = previous_words[i];
         table_known[l][words_address[i]] = 0;
@@ -1651,7 +1658,7 @@ module bpe_tb;
     full_expected = 0;
     wait_ready();
     for (int i = 0; i < 6; i++) begin
-      read_table(urange(0, 7), words_address[i], value);
+      read_table(words_lane[i], words_address[i], value);
       if (i < 4 && value !== words[i])
         fail($sformatf("queued write %0d lost: word %h, written %h", i, value, words[i]));
       if (i == 4 && value !== words[i] && value !== previous_words[i])
