@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Derive the outline, macro rows, keep-outs, pin segments and top straps of bpe."""
-
 import argparse
 import collections
 import math
@@ -334,7 +332,7 @@ def report(plan):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Derive the outline, macro rows, keep-outs, pin segments and top straps of bpe.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--tcl", required=True, help="geometry for the floorplan scripts")

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow settings of bpe to its floorplan and scan targets."""
-
 import argparse
 import collections
 import os
@@ -436,7 +434,7 @@ def check_scan(check, design, masters, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings of bpe to its floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", default="build/flow/bpe_placed.def", help="placed DEF")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
     parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology, cell and macro LEF")
