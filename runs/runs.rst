@@ -43,3 +43,12 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 757,013
      - ``r003_first_signoff.rst``
+   * - R004
+     - GDS and whole sign-off
+     - +1.130 (slow), +3.345 (fast)
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 750,931
+     - ``r004_outline_and_window.rst``
