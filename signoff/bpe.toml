@@ -110,3 +110,9 @@ reason = "the interface specification gives these bits of the result word as 0"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+[[extra_bench]]
+top = "bpe_stress_tb"
+files = ["tb/bpe_stress_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=geometry +seed=1", "+test=geometry +seed=2", "+test=centroid +seed=1", "+test=bist +seed=1", "+test=traffic +seed=1"]
