@@ -17,6 +17,7 @@ module bpe_tb;
   localparam int MARCH_CYCLES = 5120;     // ten accesses on each of 512 table words
   localparam int MARCH_LATEST = 8000;
   localparam int RESULT_DEPTH = 4;
+  localparam int READY_SLACK = 8;         // a table command may hold back a hit for three cycles
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // PORTS
@@ -499,6 +500,15 @@ module bpe_tb;
           fail("hit_ready high where no hit may be accepted (hit spacing, drain or full result FIFO)");
         if (trk_ready && pend_valid && (pend_edge == core_edge || slot_state[rec_tag(pend_rec)] == OPEN))
           fail("trk_ready high while the one-entry record register is full");
+
+        // nothing in the rules holds the links back here
+        if (hit_valid && !hit_ready && !drain_waits && core_edge > ready_edge + READY_SLACK
+            && core_edge > hit_block_until + READY_SLACK)
+          fail("hit_ready low although a hit may be accepted");
+        if (trk_valid && !trk_ready && core_edge > ready_edge + READY_SLACK
+            && (!pend_valid || (slot_state[rec_tag(pend_rec)] == FREE
+                                && pend_edge < core_edge - READY_SLACK)))
+          fail("trk_ready low although the one-entry record register is empty");
       end
       if (res_valid) begin
         if (expected_results.size() == 0)
@@ -535,7 +545,7 @@ module bpe_tb;
         fail($sformatf("pt_out_valid %b, expected %b", pt_out_valid, expect_valid));
       if (expect_valid) begin
         if (pt_out_data !== pt_data_hist[slot])
-          fail("pt_out_data differs from pt_in_data two cycles before");
+          fail("pt_out_data differs from the pt_in_data that it carries");
         pt_last = pt_data_hist[slot];
         pt_have_last = 1;
       end else if (pt_have_last && pt_out_data !== pt_last) begin
@@ -1193,6 +1203,9 @@ module bpe_tb;
       clash = 0;
       for (int h = 0; h < 16; h++)
         hyp_bin[h] = int'((rel - props[h]) >> rec_shift(rec));
+      // the drain that follows a closing hit starts at bin 0
+      for (int h = 0; h < 16; h++)
+        clash |= last && hyp_bin[h] < 3;
       for (int l = 0; l < LANES; l++) begin
         clash |= hyp_bin[l] == hyp_bin[l + LANES];
         for (int k = 0; k < 3; k++)
