@@ -85,3 +85,11 @@ output_ns = [0.0, 4.2]
 [[goal]]
 figure = "bench_track_cycles"
 max = 1088
+
+# OUTLINE
+# Fixed at RTL freeze: 1.2:1 at 52% utilization of the routed design (750,931 um2 of standard
+# cells and 1,097,924 um2 of SRAMs in a 2071.68 x 1719.90 um core), a die of 2091.84 x 1742.58 um
+[[goal]]
+figure = "die_area_um2"
+min = 3600000
+max = 3650000
