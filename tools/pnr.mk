@@ -91,7 +91,7 @@ $(PNR_STAMPS)/floorplan.done: $(PNR_STAMPS)/floorplan.sum
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	python3 flow/floorplan.py --netlist $(PNR_NETLIST) --lef $(PNR_LEFS) \
-		--tcl $(PNR_WORK)/geometry/bpe.tcl --make $(PNR_WORK)/geometry/bpe.mk \
+		--tcl $(PNR_WORK)/geometry/bpe.tcl --config flow/config.mk \
 		--report $(PNR_WORK)/geometry/bpe.txt
 	$(call timed,floorplan,$(ORFS) do-1_synth do-floorplan)
 	touch $@

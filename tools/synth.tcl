@@ -55,16 +55,22 @@ set_keep_registers
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $constraints
 
-# CLOCK GATES
-# The gates that the RTL places stay, also where an enable is constant.
-set clock_gates {}
+# KIT CELLS IN THE RTL
+# The clock gates and the reset multiplexers that the RTL places stay as they are, also where an
+# input is constant, so that each clock and reset tree starts at a known cell.
+set kept_cells {}
+set reset_muxes 0
 foreach cell [get_cells -hierarchical *] {
     set library_cell [get_property $cell liberty_cell]
-    if {$library_cell ne "" && [get_name $library_cell] eq "sg13g2_slgcp_1"} { lappend clock_gates $cell }
+    if {$library_cell eq ""} { continue }
+    set cell_name [get_name $library_cell]
+    if {$cell_name eq "sg13g2_mux2_1"} { incr reset_muxes }
+    if {$cell_name in {sg13g2_slgcp_1 sg13g2_mux2_1}} { lappend kept_cells $cell }
 }
-if {[llength $clock_gates]} {
-    set_dont_touch $clock_gates
+if {$reset_muxes != 2} {
+    error "synthesis: expected the 2 reset multiplexers of the RTL, found $reset_muxes"
 }
+set_dont_touch $kept_cells
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
