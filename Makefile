@@ -7,13 +7,13 @@ SIGNOFF_OUT := build/signoff
 
 include tools/synth.mk
 include tools/pnr.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 include tools/netlist_sim.mk
 
 .PHONY: check test-model function early check-floorplan signoff ir-clock ir-maps skew clean
 
 # CI
-check: test-model function place eqcheck early check-floorplan
+check: test-model function place equiv early check-floorplan
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -54,4 +54,4 @@ skew:
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff
+	rm -rf build/synth build/flow build/equiv build/signoff

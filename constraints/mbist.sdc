@@ -1,3 +1,3 @@
-# Memory BIST runs at the core clock with the functional port budgets and test inputs held low,
-# so this mode reads the functional constraints unchanged.
+# Memory BIST runs at the core clock with the functional port budgets and test inputs held low.
+# mbist_en stays free, since a constant on it would hide only the paths from the port itself.
 source [file join [file dirname [info script]] func.sdc]

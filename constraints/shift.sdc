@@ -8,7 +8,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST INPUTS
-# Held high through scan test, so the resets come straight from their ports.
+# Held high through scan test, so the resets come straight from their ports. scan_en stays free,
+# so the shift paths and the capture cycles are both timed at the shift clock.
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT ENVIRONMENT

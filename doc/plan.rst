@@ -122,7 +122,11 @@ The outline is a rectangle of 1.2:1 at 52% utilization.
 The macros take 1,097,900 um2 (8 x 416.64 x 191.34 plus 8 x 419.95 x 136.97).
 With ``A`` um2 of standard cells after scan, clock tree and repair the core is ``(A + 1,097,900) / 0.52`` um2.
 For the plan's 600,000 um2 that is 3.27 mm2, about 1,980 x 1,650 um, and the die adds a 10 um margin.
-The outline is set again from the first routed area when the RTL is frozen.
+At RTL freeze the outline was fixed from the routed design of run R004.
+Its 750,931 um2 of standard cells and the macros need a core of 3.55 mm2 at 52%.
+At 1.2:1, with the die 10.08 um (whole sites) and 11.34 um (whole rows) outside the core on each side, that gives a core of 2071.68 x 1719.90 um and a die of 2091.84 x 1742.58 um (3.645 mm2, ratio 1.2004).
+The die and core now stand in the flow's settings, and a new netlist is only judged against them.
+The floorplan script estimates the routed area as the scan netlist's cell area times 1.12 (the growth from scan netlist to routing in run R003), and stops when that gives less than 51% or more than 53% of the core.
 
 From north to south the core holds:
 
@@ -169,10 +173,17 @@ Modes
      - ``scan_en`` 0, ``test_mode`` 0
    * - mbist
      - ``clk`` 8.316 ns, ``ring_clk`` 100 ns
-     - ``scan_en`` 0, ``test_mode`` 0, ``mbist_en`` 1
+     - ``scan_en`` 0, ``test_mode`` 0
    * - shift
      - both 40 ns
-     - ``scan_en`` 1, ``test_mode`` 1
+     - ``test_mode`` 1
+
+``mbist_en`` is left free in mbist.
+It reaches registers of the controller and the ready outputs, so a constant on the port would take only the paths from the port out of timing, while the BIST paths behind those registers are timed either way.
+The mbist mode therefore reads the functional constraints unchanged.
+
+``scan_en`` is left free in shift, so the shift paths and the capture cycles are both timed at the 25 MHz shift clock.
+A constant of 1 would time the shift paths alone, and leaving it free is the more cautious choice.
 
 Full scan uses eight chains: chains 0 to 6 in the ``clk`` domain, stitched by location, and chain 7 in the ``ring_clk`` domain.
 

@@ -25,9 +25,11 @@ export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The outline comes from the netlist's area (floorplan.py), written where the flow builds.
+# The outline was fixed at RTL freeze from the routed area of run R004 (1.2:1 at 52%), and chip
+# integration holds it. floorplan.py places the macro rows, pins and straps inside it.
+export DIE_AREA = 0 0 2091.84 1742.58
+export CORE_AREA = 10.08 11.34 2081.76 1731.24
 export FLOORPLAN_GEOMETRY = $(WORK_HOME)/geometry/bpe.tcl
--include $(WORK_HOME)/geometry/bpe.mk
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl

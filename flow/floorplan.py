@@ -6,13 +6,10 @@ import re
 import sys
 
 # TARGETS
-UTILIZATION = 0.52          # of the routed design
+UTILIZATION_BAND = (51.0, 53.0)     # percent of the core, routed
 # Placement, the clock trees and hold repair add port, tie, clock and repair buffers: 12% of the
 # cell area of the scan netlist in the first routed layout (674,826 to 757,013 um2, run R003).
 ROUTED_GROWTH = 1.12
-ASPECT = 1.2                # die width over die height
-MARGIN_X = 10.08            # core to die, whole sites
-MARGIN_Y = 11.34            # core to die, whole rows, as the rows start on the die's row grid
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MANUFACTURING_GRID = 0.005
@@ -164,16 +161,18 @@ def build(args):
     cell_area = sum(area.values())
 
     # OUTLINE
-    core_target = (cell_area * ROUTED_GROWTH + macro_area) / UTILIZATION
-    # (ASPECT h - 2 mx) (h - 2 my) = core area, solved for the die height h
-    a = ASPECT
-    b = -2 * (MARGIN_X + ASPECT * MARGIN_Y)
-    c = 4 * MARGIN_X * MARGIN_Y - core_target
-    die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    core_width = snap(ASPECT * die_height - 2 * MARGIN_X, SITE_WIDTH)
-    core_height = snap(die_height - 2 * MARGIN_Y, ROW_HEIGHT)
-    die = (0.0, 0.0, grid(core_width + 2 * MARGIN_X), grid(core_height + 2 * MARGIN_Y))
-    core = (MARGIN_X, MARGIN_Y, grid(MARGIN_X + core_width), grid(MARGIN_Y + core_height))
+    # The die and core are settings of the flow, fixed at RTL freeze, so a new netlist is only
+    # judged against them: the routed area it is expected to give must stay within the band.
+    die = args.die_area
+    core = args.core_area
+    if not (die[0] <= core[0] < core[2] <= die[2] and die[1] <= core[1] < core[3] <= die[3]):
+        sys.exit(f"floorplan: the core {core} does not lie inside the die {die}")
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    utilization = 100 * (cell_area * ROUTED_GROWTH + macro_area) / (core_width * core_height)
+    if not UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1]:
+        sys.exit(f"floorplan: the fixed core gives {utilization:.2f}% routed utilization (estimate), "
+                 f"outside {UTILIZATION_BAND[0]:g}% to {UTILIZATION_BAND[1]:g}%")
 
     # COLUMNS AND CHANNELS
     spare = core_width - 4 * COLUMN - sum(CHANNEL_MINIMUM.values())
@@ -274,10 +273,20 @@ def build(args):
         vdd = grid(snap(centre - PAIR_GAP / 2 - width, MANUFACTURING_GRID))
         straps.append((vdd, width, taps.get(k, "")))
 
-    return dict(die=die, core=core, cell_area=cell_area, synth_area=synth_area, macro_area=macro_area,
+    return dict(die=die, core=core, utilization=utilization, cell_area=cell_area, synth_area=synth_area, macro_area=macro_area,
                 area=area, channel=channel, column_x=column_x, spine=(spine_low, spine_high),
                 band_north=band_north, band_south=band_south, macros=macros, keepouts=keepouts,
                 soft=soft, passthrough=passthrough, pins=pins, straps=straps, cells=len(cells))
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as config:
+        for line in config:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
 
 
 def tcl_list(values):
@@ -321,8 +330,8 @@ def report(plan):
         f"die                     {die[2]:.2f} x {die[3]:.2f} um, ratio {die[2] / die[3]:.4f}",
         f"core                    {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area:.0f} um2",
         f"utilization, scan flops {100 * used / core_area:.2f} %",
-        f"utilization, routed     {100 * (used + (ROUTED_GROWTH - 1) * plan['cell_area']) / core_area:.2f} % "
-        f"(estimate)",
+        f"utilization, routed     {plan['utilization']:.2f} % (estimate, {UTILIZATION_BAND[0]:g} to "
+        f"{UTILIZATION_BAND[1]:g} allowed)",
         f"channels A, P, B        {plan['channel']['A']:.2f}, {plan['channel']['P']:.2f}, "
         f"{plan['channel']['B']:.2f} um",
         f"band N, spine, band S   {plan['band_north']:.2f}, {plan['spine'][1] - plan['spine'][0]:.2f}, "
@@ -332,19 +341,22 @@ def report(plan):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Derive the outline, macro rows, keep-outs, pin segments and top straps of bpe.")
+    parser = argparse.ArgumentParser(description="Place the macro rows, keep-outs, pin segments and top straps of bpe.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--tcl", required=True, help="geometry for the floorplan scripts")
-    parser.add_argument("--make", required=True, help="DIE_AREA and CORE_AREA for the flow")
+    parser.add_argument("--config", required=True, help="flow settings with DIE_AREA and CORE_AREA")
     parser.add_argument("--report", help="figures, also printed")
     args = parser.parse_args()
+    settings = read_settings(args.config)
+    for name in ("DIE_AREA", "CORE_AREA"):
+        values = settings.get(name, "").split()
+        if len(values) != 4:
+            sys.exit(f"floorplan: {args.config} gives no {name} of four numbers")
+        setattr(args, name.lower(), tuple(float(value) for value in values))
 
     plan = build(args)
     write_tcl(plan, args.tcl)
-    with open(args.make, "w") as out:
-        out.write(f"export DIE_AREA = {' '.join(f'{v:g}' for v in plan['die'])}\n")
-        out.write(f"export CORE_AREA = {' '.join(f'{v:g}' for v in plan['core'])}\n")
     figures = report(plan)
     print(figures)
     if args.report:

@@ -1,6 +1,7 @@
 // Two-port histogram macro of one lane: port A writes, port B reads.
 module bpe_hist_ram (
   input  logic        clk,
+  input  logic        rst_n,       // assertions only
   input  logic        wr_men,
   input  logic        wr_wen,
   input  logic [7:0]  wr_addr,
@@ -69,7 +70,7 @@ module bpe_hist_ram (
   assign any_bist_access = bist_wr_men || bist_rd_men;
 
   property idle_around_bist_switch;
-    @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en) |-> !$past(any_access) && !$past(any_bist_access) && !any_access && !any_bist_access;
+    @(posedge clk) disable iff (!rst_n) !$isunknown($past(bist_en)) && $changed(bist_en) |-> !$past(any_access) && !$past(any_bist_access) && !any_access && !any_bist_access;
   endproperty
 
   assert property (idle_around_bist_switch)

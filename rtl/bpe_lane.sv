@@ -108,6 +108,7 @@ module bpe_lane #(
 
   bpe_table_ram u_table (
     .clk       (gclk),
+    .rst_n     (rst_n),
     .men       (table_men),
     .wen       (table_wen),
     .ren       (table_ren),
@@ -335,6 +336,7 @@ module bpe_lane #(
 
   bpe_hist_ram u_hist (
     .clk          (gclk),
+    .rst_n        (rst_n),
     .wr_men       (hist_wr_men),
     .wr_wen       (hist_wr_men),
     .wr_addr      (hist_wr_addr),

@@ -19,7 +19,13 @@ module bpe_reset_sync (
     end
   end
 
-  // Scan needs the reset straight from the port
-  assign rst_sync_n = test_mode ? rst_n : release_n;
+  // Scan needs the reset straight from the port. A library multiplexer, kept through synthesis,
+  // is the root of the reset tree, so that no glitch can come from logic that synthesis builds.
+  sg13g2_mux2_1 u_select (
+    .X  (rst_sync_n),
+    .A0 (release_n),
+    .A1 (rst_n),
+    .S  (test_mode)
+  );
 
 endmodule

@@ -1,6 +1,7 @@
 // Single-port table macro of one lane, with its BIST port.
 module bpe_table_ram (
   input  logic        clk,
+  input  logic        rst_n,       // assertions only
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -38,7 +39,7 @@ module bpe_table_ram (
   // BIST MUX SWITCH
   // The macro allows no access in the cycle before and the cycle after BIST_EN changes.
   property idle_around_bist_switch;
-    @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en) |-> !$past(men) && !$past(bist_men) && !men && !bist_men;
+    @(posedge clk) disable iff (!rst_n) !$isunknown($past(bist_en)) && $changed(bist_en) |-> !$past(men) && !$past(bist_men) && !men && !bist_men;
   endproperty
 
   assert property (idle_around_bist_switch)

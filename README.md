@@ -50,7 +50,7 @@ The outline is fixed as a goal at the die of R004, 2091.84 x 1742.58 um (core 20
 | `make check` | the test command, which CI runs: model tests, sign-off of the sources and the testbench with mutants, synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage of the flow, redone when the content of its inputs changes |
 | `make signoff` | the layout to GDS, the whole sign-off run and the netlist simulations |
-| `make eqcheck` | equivalence of the placed netlist with the RTL |
+| `make equiv` | equivalence of the placed netlist with the RTL |
 | `make views` | the hand-off views in `build/views`: GDS, DEF, netlist, LEF, Liberty (slow, fast), SPEF, constraints |
 
 The tools behind each step, their versions and their settings are in `tools/README.rst`.
