@@ -5,7 +5,7 @@
 
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VIEWER ?= openroad
-PNR_CORES ?= 4
+PNR_CORES ?= 8
 PNR_NETLIST ?= build/synth/bpe.v
 PNR_SDC ?= constraints/func.sdc
 PNR_BUILD ?= build/flow
