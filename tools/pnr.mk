@@ -51,7 +51,8 @@ PLACE_INPUTS = $(PNR_STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/write_place
 PICTURE_INPUTS = $(PNR_STAMPS)/place.sum flow/picture.tcl
 CTS_INPUTS = $(PNR_STAMPS)/place.sum flow/port_buffers.tcl flow/cts_repair.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(PNR_STAMPS)/cts.sum flow/global_route.tcl flow/report_stage.tcl
-FINAL_INPUTS = $(PNR_STAMPS)/route.sum flow/picture_routed.tcl
+ECO_INPUTS = $(PNR_STAMPS)/route.sum flow/eco.tcl flow/global_route.tcl flow/report_stage.tcl
+FINAL_INPUTS = $(PNR_STAMPS)/eco.sum flow/picture_routed.tcl
 
 define content_sum
 	@mkdir -p $(PNR_STAMPS)
@@ -60,7 +61,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE floorplan place picture cts route final views
+.PHONY: FORCE floorplan place picture cts route eco final views
 FORCE:
 
 floorplan: $(PNR_STAMPS)/floorplan.done
@@ -68,6 +69,7 @@ place: $(PNR_STAMPS)/place.done
 picture: $(PNR_STAMPS)/picture.done
 cts: $(PNR_STAMPS)/cts.done
 route: $(PNR_STAMPS)/route.done
+eco: $(PNR_STAMPS)/eco.done
 final: $(PNR_STAMPS)/final.done
 
 # The netlist is a prerequisite too, so that a build from scratch runs synthesis first.
@@ -81,7 +83,9 @@ $(PNR_STAMPS)/cts.sum: $(PNR_STAMPS)/place.done FORCE
 	$(call content_sum,$(CTS_INPUTS))
 $(PNR_STAMPS)/route.sum: $(PNR_STAMPS)/cts.done FORCE
 	$(call content_sum,$(ROUTE_INPUTS))
-$(PNR_STAMPS)/final.sum: $(PNR_STAMPS)/route.done FORCE
+$(PNR_STAMPS)/eco.sum: $(PNR_STAMPS)/route.done FORCE
+	$(call content_sum,$(ECO_INPUTS))
+$(PNR_STAMPS)/final.sum: $(PNR_STAMPS)/eco.done FORCE
 	$(call content_sum,$(FINAL_INPUTS))
 
 # FLOORPLAN
@@ -175,6 +179,32 @@ $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.sum
 	$(call timed,route_timing,$(call stage_timing,route,$(PNR_RESULTS)/5_route.odb,extracted))
 	touch $@
 
+# ECO
+# Post-route repair of slew, capacitance, fanout, setup and hold on the routed and filled database,
+# with incremental detailed routing. It reads the route stage's extraction of both corners and
+# writes the database that the final stage finishes, so every later fix goes through here.
+ECO_HOLD_MARGIN ?= 0.02
+PNR_ECO_REPORTS = $(PNR_WORK)/reports/ihp-sg13g2/bpe/base
+
+$(PNR_STAMPS)/eco.done: $(PNR_STAMPS)/eco.sum
+	rm -f $(PNR_RESULTS)/5_route.odb $(PNR_WORK)/eco_timing* $(PNR_ECO_REPORTS)/eco_*
+	sed -i '/^eco\|^final\|^gds\|^picture_routed/d' $(PNR_TIMES)
+	$(call timed,eco,cd $(PNR_WORK) && SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
+		ROUTED_DB=$(PNR_RESULTS)/5_3_fillcell.odb RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl \
+		SLOW_SPEF=$(PNR_WORK)/route_slow.spef FAST_SPEF=$(PNR_WORK)/route_fast.spef \
+		DESIGN_SDC=$(abspath $(PNR_SDC)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+		FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+		ECO_CONGESTION=$(PNR_ECO_REPORTS)/eco_congestion.rpt ECO_DRC=$(PNR_ECO_REPORTS)/eco_drc.rpt \
+		ECO_ANTENNAS=$(PNR_ECO_REPORTS)/eco_antennas.rpt ECO_DB=$(PNR_RESULTS)/5_route.odb \
+		$(PNR_RUN) $(abspath flow/eco.tcl) > $(PNR_WORK)/eco.log 2>&1 || { tail -n 20 $(PNR_WORK)/eco.log; exit 1; })
+	@grep -E '^before|^cells:|RSZ-00(32|33|46|94|98)|Inserted|Resized' $(PNR_WORK)/eco.log
+	@! grep -E 'GRT-9010' $(PNR_WORK)/eco.log || { echo "pnr: the ECO's global routing overflowed"; exit 1; }
+	@$(call check_drc,$(PNR_ECO_REPORTS)/eco_drc.rpt)
+	@grep -q 'Found 0 net violations' $(PNR_WORK)/eco.log || { echo "pnr: antenna violations after the ECO"; exit 1; }
+	$(call timed,eco_timing,$(call stage_timing,eco,$(PNR_RESULTS)/5_route.odb,extracted))
+	touch $@
+
 # FINAL
 # The flow writes the final database and DEF before it extracts, and KLayout merges the GDS
 # of the cells and SRAMs into it.
@@ -196,20 +226,20 @@ $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sum
 
 # HAND-OFF VIEWS
 # The routed layout's GDS, netlist, DEF and constraints, its LEF abstract and a Liberty view for
-# the slow and the fast corner, each from the parasitics that the route stage extracted.
+# the slow and the fast corner, each from the parasitics extracted after the ECO stage.
 PNR_VIEWS ?= build/views
 
 views: $(PNR_STAMPS)/final.done
 	rm -rf $(PNR_VIEWS)
 	mkdir -p $(PNR_VIEWS)
 	cp $(PNR_WORK)/bpe_final.gds $(PNR_WORK)/bpe_final.v $(PNR_WORK)/bpe_final.def $(PNR_VIEWS)/
-	cp $(PNR_WORK)/route_slow.spef $(PNR_VIEWS)/bpe_slow.spef
-	cp $(PNR_WORK)/route_fast.spef $(PNR_VIEWS)/bpe_fast.spef
+	cp $(PNR_WORK)/eco_slow.spef $(PNR_VIEWS)/bpe_slow.spef
+	cp $(PNR_WORK)/eco_fast.spef $(PNR_VIEWS)/bpe_fast.spef
 	cp constraints/*.sdc $(PNR_VIEWS)/
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; else libs="$(PNR_FAST_LIBS)"; fi; \
 		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_DB=$(PNR_RESULTS)/6_final.odb \
-		SPEF=$(PNR_WORK)/route_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) VIEW_DIR=$(abspath $(PNR_VIEWS)) \
+		SPEF=$(PNR_WORK)/eco_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) VIEW_DIR=$(abspath $(PNR_VIEWS)) \
 		$(PNR_RUN) $(abspath flow/write_views.tcl) > $(PNR_VIEWS)/views_$$corner.log 2>&1 \
 		|| { tail -n 20 $(PNR_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
