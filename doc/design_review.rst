@@ -3,7 +3,7 @@ Penang-BPE design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
-R1 to R11 come from the first review and R12 to R17 from a second reading of the plan.
+R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, and R18 to R22 from a review of the routed design at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,28 @@ R1 to R11 come from the first review and R12 to R17 from a second reading of the
      - high
      - A generation bit in records and hits; a hit whose ``gen`` differs from the open track's is discarded and counted.
      - bench ``test=core_reset``, ``test=empty``
+   * - R18
+     - A new netlist (a resynthesis or an ECO) set the die again from its own area, so the outline that chip integration holds could move.
+     - high
+     - The die and core are fixed in the flow settings at run R004's (2091.84 x 1742.58 um), the derivation stays in the plan, and the floorplan script stops when the fixed core gives under 51% or over 53% routed utilization (estimate).
+     - floorplan stage of every layout run; floorplan check on the placed and final DEF
+   * - R19
+     - The plan's mode table held ``mbist_en`` at 1 in mbist and ``scan_en`` at 1 in shift, but neither constraint file set them.
+     - low
+     - The plan now states the constraints as they are: ``mbist_en`` free in mbist, because a constant would hide only the paths from the port, and ``scan_en`` free in shift, so that shift and capture are both timed at the shift clock.
+     - sign-off timing in every mode
+   * - R20
+     - From a random start the macro wrappers' assertions fired before reset had acted, since they had no reset condition.
+     - low
+     - The wrappers take the lane's reset, and the assertions are disabled while it is low. This RTL change under freeze has no effect on the netlist.
+     - sign-off gatesim from random starts; equivalence of the placed netlist
+   * - R21
+     - The ``test_mode`` reset multiplexer was plain logic, and synthesis warned that it could glitch, so the root of each reset tree was whatever gates synthesis chose.
+     - medium
+     - The reset synchronizer instantiates a kit multiplexer, kept through synthesis as the clock gates are; synthesis stops unless it finds both.
+     - equivalence, scan and four-state netlist simulations, whole sign-off
+   * - R22
+     - The make target for equivalence was named after the tool, outside the folder that holds tool names.
+     - low
+     - The target is ``make equiv``.
+     - CI

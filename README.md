@@ -38,17 +38,17 @@ Figures rest on the kit's SRAM Liberty views, whose fast view is characterized a
 
 ## RTL freeze
 
-The RTL is frozen at commit 5b07203 (the one-bit divider), and every later run uses it unchanged.
+The RTL is frozen at commit 5b07203 (the one-bit divider).
 A change to `rtl/` now needs a reason from a report, a review or a failing test.
-The routed design has 750,931 um2 of standard cells and 1,097,924 um2 of SRAMs, so 52% utilization at 1.2:1 gives a core of about 2066 x 1721 um.
-The outline is fixed as a goal at the die of R004, 2091.84 x 1742.58 um (core 2071.68 x 1719.90 um).
+Since the freeze it has changed once, for review findings R20 and R21 (`doc/design_review.rst`): the macro wrappers' assertions are disabled in reset, and each reset tree starts at a kit multiplexer.
+The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 um (core 2071.68 x 1719.90 um), which gives 52% utilization at 1.2:1 for its 750,931 um2 of standard cells and 1,097,924 um2 of SRAMs.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make check` | the test command, which CI runs: model tests, sign-off of the sources and the testbench with mutants, synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one stage of the flow, redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
 | `make signoff` | the layout to GDS, the whole sign-off run and the netlist simulations |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make views` | the hand-off views in `build/views`: GDS, DEF, netlist, LEF, Liberty (slow, fast), SPEF, constraints |
