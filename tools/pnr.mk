@@ -5,6 +5,9 @@
 
 PNR_EXE ?= /usr/local/bin/laypnr
 PNR_VIEWER ?= openroad
+# The pictures of the routed block need the klayout module, and name the run that made them.
+PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
+RUN ?= local
 PNR_CORES ?= 8
 PNR_NETLIST ?= build/synth/bpe.v
 PNR_SDC ?= constraints/func.sdc
@@ -52,7 +55,7 @@ PICTURE_INPUTS = $(PNR_STAMPS)/place.sum flow/picture.tcl
 CTS_INPUTS = $(PNR_STAMPS)/place.sum flow/port_buffers.tcl flow/cts_repair.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(PNR_STAMPS)/cts.sum flow/global_route.tcl flow/report_stage.tcl
 ECO_INPUTS = $(PNR_STAMPS)/route.sum flow/eco.tcl flow/global_route.tcl flow/report_stage.tcl
-FINAL_INPUTS = $(PNR_STAMPS)/eco.sum flow/picture_routed.tcl
+FINAL_INPUTS = $(PNR_STAMPS)/eco.sum flow/picture_units.py
 
 define content_sum
 	@mkdir -p $(PNR_STAMPS)
@@ -216,11 +219,12 @@ $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sum
 	cp $(PNR_RESULTS)/6_final.def $(PNR_WORK)/bpe_final.def
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_WORK)/bpe_final.gds
 	cp $(PNR_RESULTS)/6_final.v $(PNR_WORK)/bpe_final.v
-	$(call timed,picture_routed,cd $(PNR_WORK) && QT_QPA_PLATFORM=offscreen LEFS="$(PNR_LEFS)" \
-		DEF=$(PNR_WORK)/bpe_final.def OUTPUT=$(PNR_WORK)/bpe_final.png \
-		$(PNR_VIEWER) -exit -no_init -threads $(PNR_CORES) $(abspath flow/picture_routed.tcl) \
-		> $(PNR_WORK)/picture_routed.log 2>&1)
-	test -s $(PNR_WORK)/bpe_final.png
+	$(call timed,picture_routed,cd $(PNR_WORK) && QT_QPA_PLATFORM=offscreen \
+		$(PNR_PYTHON) $(abspath flow/picture_units.py) --def $(PNR_WORK)/bpe_final.def --lef $(PNR_LEFS) \
+		--run $(RUN) --commit $$(git -C $(CURDIR) rev-parse --short HEAD) \
+		--units $(PNR_WORK)/bpe_units.png --grid $(PNR_WORK)/bpe_grid.png > $(PNR_WORK)/picture_routed.log 2>&1 \
+		|| { tail -n 20 $(PNR_WORK)/picture_routed.log; exit 1; })
+	test -s $(PNR_WORK)/bpe_units.png && test -s $(PNR_WORK)/bpe_grid.png
 	cat $(PNR_TIMES)
 	touch $@
 
