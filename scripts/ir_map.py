@@ -37,7 +37,8 @@ def read_def_header(path, nets):
             elif words[0] == "-" and "+" in words:
                 net = words[words.index("NET") + 1] if "NET" in words else None
             elif words[0] == "+" and words[1] == "LAYER" and net in taps:
-                box = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", line)]
+                # The numbers after the layer's name, which may hold digits itself
+                box = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", " ".join(words[3:]))]
             elif words[0] == "+" and words[1] in ("FIXED", "PLACED") and net in taps and box:
                 x, y = float(words[3]), float(words[4])
                 width, height = box[2] - box[0], box[3] - box[1]
@@ -95,6 +96,37 @@ def read_drops(path, supply):
     return points
 
 
+# TAP CURRENTS
+def read_tap_currents(path, boxes):
+    """Current in mA into each tap: the sum over the grid segments that leave the tap's pin shape."""
+    try:
+        stream = open(path, newline="")
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    columns = ["Node0 X location", "Node0 Y location", "Node1 X location", "Node1 Y location", "Current"]
+    edge = 0.01
+    currents = [0.0] * len(boxes)
+
+    def inside(box, x, y):
+        left, bottom, width, height = box
+        return left - edge <= x <= left + width + edge and bottom - edge <= y <= bottom + height + edge
+
+    with stream:
+        reader = csv.DictReader(stream)
+        missing = set(columns) - set(reader.fieldnames or [])
+        if missing:
+            raise InputError(f"{path} has no column {', '.join(sorted(missing))}")
+        for row in reader:
+            try:
+                x0, y0, x1, y1, amperes = (float(row[column]) for column in columns)
+            except (TypeError, ValueError):
+                raise InputError(f"{path} line {reader.line_num} is not numeric")
+            for index, box in enumerate(boxes):
+                if inside(box, x0, y0) != inside(box, x1, y1):
+                    currents[index] += abs(amperes) * 1e3
+    return currents
+
+
 # PICTURE
 def draw(points, die, taps, net, limit_mv, run, path):
     import matplotlib
@@ -149,6 +181,7 @@ def main():
     parser.add_argument("--supply", type=float, help="volts at the power pins (default: the solver's log of the power net)")
     parser.add_argument("--limit-pct", type=float, default=1.6, help="marked on the colour scale")
     parser.add_argument("--pictures", type=Path, default=Path("doc"), help="folder for ir_NET.png")
+    parser.add_argument("--tap-currents", type=Path, help="CSV of the taps and their currents, from ir/NET.current.csv")
     arguments = parser.parse_args()
 
     nets = [arguments.power, arguments.ground]
@@ -157,9 +190,33 @@ def main():
         supply = arguments.supply or read_supply(arguments.out / "ir" / f"{arguments.power}.log")
         ideals = {arguments.power: supply, arguments.ground: 0.0}
         drops = {net: read_drops(arguments.out / "ir" / f"{net}.voltage.csv", ideals[net]) for net in nets}
+        currents = {}
+        if arguments.tap_currents:
+            currents = {net: read_tap_currents(arguments.out / "ir" / f"{net}.current.csv", taps[net]) for net in nets}
     except InputError as error:
         print(f"ir_map: {error}", file=sys.stderr)
         return 2
+
+    # A tap that carries no current is not joined to the grid.
+    dead = [(net, index) for net, values in currents.items() for index, value in enumerate(values) if value <= 0]
+    if dead:
+        for net, index in dead:
+            left, bottom, width, height = taps[net][index]
+            print(f"ir_map: the {net} tap at ({left + width / 2:g}, {bottom + height / 2:g}) carries no current",
+                  file=sys.stderr)
+        return 1
+    if currents:
+        with open(arguments.tap_currents, "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["net", "edge", "x_um", "y_um", "width_um", "current_ma", "share_pct"])
+            for net in nets:
+                total = sum(currents[net])
+                for (left, bottom, width, height), value in sorted(zip(taps[net], currents[net])):
+                    y = bottom + height / 2
+                    edge = "north" if y > (die[1] + die[3]) / 2 else "south"
+                    writer.writerow([net, edge, f"{left + width / 2:.2f}", f"{y:.2f}", f"{width:.2f}",
+                                     f"{value:.2f}", f"{100 * value / total:.1f}"])
+                print(f"{net} taps: " + ", ".join(f"{value:.2f}" for value in currents[net]) + f" mA, total {total:.2f} mA")
 
     stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime((arguments.out / "ir" / f"{arguments.power}.voltage.csv").stat().st_mtime))
     run = f"sign-off run {arguments.out}, {stamp}"
