@@ -44,7 +44,7 @@ define netsim_simulate
 	test $$status -eq 0 && grep -qx '$(5)' $(1)/sim.log || { echo "netsim: $(3) failed, see $(1)/sim.log"; exit 1; }
 endef
 
-.PHONY: netsim scan-sim xprop-sim bist-sim netsim-faults
+.PHONY: netsim scan-sim xprop-sim bist-sim netsim-faults virus-saif
 netsim: scan-sim xprop-sim bist-sim
 
 # SCAN
@@ -67,6 +67,29 @@ bist-sim:
 	$(call netsim_prepare,$(NETSIM_DIR)/bist/stuck)
 	python3 scripts/stuck_bit_model.py --model $(NETSIM_TABLE_CORE) --out $(NETSIM_DIR)/bist/stuck/$(notdir $(NETSIM_TABLE_CORE)) $(NETSIM_STUCK)
 	$(call netsim_simulate,$(NETSIM_DIR)/bist/stuck,+define+STUCK_BIT tests/netlist/bist_tb.sv,bist_tb,$(NETSIM_MACROS) $(NETSIM_DIR)/bist/stuck/$(notdir $(NETSIM_TABLE_CORE)),BIST STUCK BIT PASS)
+
+# POWER-VIRUS STIMULUS
+# The testbench's workload on the netlist, with the activity of every net of the block written
+# as SAIF over the virus window: from the first hit to the last result, which ends the run. A first
+# run gives the window's start, which the second run's activity begins at.
+NETSIM_WORKLOAD = -I tb tb/bpe_tb.sv +test=workload +period_ns=8.316
+
+virus-saif:
+	$(call netsim_prepare,$(NETSIM_DIR)/virus)
+	$(call netsim_simulate,$(NETSIM_DIR)/virus,$(NETSIM_WORKLOAD),bpe_tb,$(NETSIM_MACROS) $(NETSIM_TABLE_CORE),BENCH PASS)
+	@start=$$(awk '$$1 == "FIGURE" && $$2 == "virus_start_ns" { print $$3 }' $(NETSIM_DIR)/virus/sim.log); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "virus_end_ns" { print $$3 }' $(NETSIM_DIR)/virus/sim.log); \
+	test -n "$$start" && test -n "$$end" || { echo "netsim: the workload printed no virus window"; exit 1; }; \
+	echo "$$start $$end" > $(NETSIM_DIR)/virus/window.txt; echo "netsim: virus window $$start to $$end ns"
+	$(NETSIM_RUN) --top bpe_tb $(NETSIM_WORKLOAD) $(NETSIM_DIR)/virus/netlist.v $(NETSIM_CELLS) $(NETSIM_MACROS) \
+	  $(NETSIM_TABLE_CORE) --activity $(NETSIM_DIR)/virus/bpe_virus.saif --activity-scope bpe_tb.dut \
+	  --activity-from $$(( $$(cut -d' ' -f1 $(NETSIM_DIR)/virus/window.txt) * 1000 )) > $(NETSIM_DIR)/virus/saif.log 2>&1 \
+	  && grep -qx 'BENCH PASS' $(NETSIM_DIR)/virus/saif.log || { tail -n 20 $(NETSIM_DIR)/virus/saif.log; exit 1; }
+	@read start end < $(NETSIM_DIR)/virus/window.txt; \
+	duration=$$(awk '/^\(DURATION/ { gsub(/\)/, "", $$2); print $$2 }' $(NETSIM_DIR)/virus/bpe_virus.saif); \
+	test "$$duration" -ge $$(( (end - start - 1) * 1000 )) && test "$$duration" -le $$(( (end - start + 1) * 1000 )) \
+	  || { echo "netsim: the SAIF lasts $$duration ps, not the window of $$(( end - start )) ns"; exit 1; }; \
+	echo "netsim: bpe_virus.saif covers $$duration ps of the block"
 
 # BAD INPUTS
 # Each check runs on a faulty copy of the netlist and must fail there.

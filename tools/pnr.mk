@@ -229,23 +229,49 @@ $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sum
 	touch $@
 
 # HAND-OFF VIEWS
-# The routed layout's GDS, netlist, DEF and constraints, its LEF abstract and a Liberty view for
-# the slow and the fast corner, each from the parasitics extracted after the ECO stage.
+# The routed layout's GDS and DEF, its netlist written again from the DEF with the antenna diodes
+# that the SPEF names, its LEF abstract and a Liberty view for the slow and the fast corner, the
+# SPEF of the ECO stage's extraction, and constraints for each mode and corner with the port
+# delays resolved to numbers. Then the power-virus SAIF, the IR maps with the tap currents, and the
+# scan, BIST and four-state simulations on the final netlist. Last, every view is read back.
 PNR_VIEWS ?= build/views
+PNR_MODES = func mbist shift
+PNR_OPEN = $(PNR_VIEWER) -no_splash -no_init -threads $(PNR_CORES) -exit
+VIEWS_SIGNOFF ?= build/signoff/views
 
 views: $(PNR_STAMPS)/final.done
 	rm -rf $(PNR_VIEWS)
-	mkdir -p $(PNR_VIEWS)
-	cp $(PNR_WORK)/bpe_final.gds $(PNR_WORK)/bpe_final.v $(PNR_WORK)/bpe_final.def $(PNR_VIEWS)/
+	mkdir -p $(PNR_VIEWS)/simulation
+	cp $(PNR_WORK)/bpe_final.gds $(PNR_WORK)/bpe_final.def $(PNR_VIEWS)/
 	cp $(PNR_WORK)/eco_slow.spef $(PNR_VIEWS)/bpe_slow.spef
 	cp $(PNR_WORK)/eco_fast.spef $(PNR_VIEWS)/bpe_fast.spef
-	cp constraints/*.sdc $(PNR_VIEWS)/
+	LEFS="$(PNR_LEFS)" FINAL_DEF=$(abspath $(PNR_VIEWS))/bpe_final.def VIEW_DIR=$(abspath $(PNR_VIEWS)) \
+		$(PNR_OPEN) $(abspath flow/write_handoff_netlist.tcl) > $(PNR_VIEWS)/netlist.log 2>&1 \
+		|| { tail -n 20 $(PNR_VIEWS)/netlist.log; exit 1; }
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; else libs="$(PNR_FAST_LIBS)"; fi; \
 		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_DB=$(PNR_RESULTS)/6_final.odb \
 		SPEF=$(PNR_WORK)/eco_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) VIEW_DIR=$(abspath $(PNR_VIEWS)) \
 		$(PNR_RUN) $(abspath flow/write_views.tcl) > $(PNR_VIEWS)/views_$$corner.log 2>&1 \
 		|| { tail -n 20 $(PNR_VIEWS)/views_$$corner.log; exit 1; }; \
+		for mode in $(PNR_MODES); do \
+			CORNER=$$corner CORNER_LIBS="$$libs" LEFS="$(PNR_LEFS)" FINAL_DEF=$(abspath $(PNR_VIEWS))/bpe_final.def \
+			SPEF=$(abspath $(PNR_VIEWS))/bpe_$$corner.spef DESIGN_SDC=$(abspath constraints/$$mode.sdc) \
+			VIEW_DIR=$(abspath $(PNR_VIEWS)) $(PNR_OPEN) $(abspath flow/write_handoff_sdc.tcl) \
+			> $(PNR_VIEWS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(PNR_VIEWS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+		done; \
 	done
 	test -s $(PNR_VIEWS)/bpe.lef && test -s $(PNR_VIEWS)/bpe_slow.lib && test -s $(PNR_VIEWS)/bpe_fast.lib
+	$(MAKE) --no-print-directory virus-saif netsim NETSIM_NETLIST=$(PNR_WORK)/bpe_final.v NETSIM_DIR=$(PNR_VIEWS)/netsim
+	cp $(PNR_VIEWS)/netsim/virus/bpe_virus.saif $(PNR_VIEWS)/netsim/virus/window.txt $(PNR_VIEWS)/
+	for run in scan xprop bist/clean bist/stuck virus; do \
+		cp $(PNR_VIEWS)/netsim/$$run/sim.log $(PNR_VIEWS)/simulation/$$(echo $$run | tr / _).log; \
+	done
+	cp $(PNR_VIEWS)/netsim/scan/chains.json $(PNR_VIEWS)/simulation/
+	rm -rf $(PNR_VIEWS)/netsim
+	signoff run $(SIGNOFF_CONFIG) --only ir --out $(VIEWS_SIGNOFF)
+	python3 scripts/ir_map.py --out $(VIEWS_SIGNOFF) --pictures $(PNR_VIEWS) --tap-currents $(PNR_VIEWS)/bpe_taps.csv
+	VIEW_DIR=$(abspath $(PNR_VIEWS)) KIT_LEFS="$(PNR_LEFS)" SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
+		LOG_DIR=$(abspath $(PNR_VIEWS))/read_views READ_REPORT=$(abspath $(PNR_VIEWS))/read_views.txt \
+		READ_THREADS=$(PNR_CORES) $(PNR_OPEN) $(abspath flow/read_views.tcl)
 	ls $(PNR_VIEWS)
