@@ -26,18 +26,181 @@ Views
      - ``bpe_slow.lib``, ``bpe_fast.lib``
    * - SPEF, maximum and minimum RC
      - ``bpe_slow.spef``, ``bpe_fast.spef``
-   * - constraints by mode
-     - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``
+   * - constraints by mode, for the slow and the fast corner
+     - ``bpe_func_slow.sdc``, ``bpe_func_fast.sdc``, ``bpe_mbist_slow.sdc``, ``bpe_mbist_fast.sdc``, ``bpe_shift_slow.sdc``, ``bpe_shift_fast.sdc``
+   * - read-back report
+     - ``read_views.txt``
 
 Each Liberty view is written in a session with only its own corner loaded, so the fast view keeps the fast clock-to-output.
 The timing views leave out the constraints' path exceptions, which cover only the ring crossing and the resets inside the block.
+The netlist is written from the final layout without fill cells but with the antenna diodes of routing, because the SPEF names their pins as loads.
 
-The power-virus stimulus is the testbench run ``+test=workload``, and the sign-off run writes its activity and power below ``build/signoff/bpe/power``.
+Beside the layout views, ``make views`` writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``build/views``
+   * - power-virus stimulus (SAIF of the final netlist)
+     - ``bpe_virus.saif``, with the window in ``window.txt``
+   * - IR maps, VDD and VSS
+     - ``ir_vdd.png``, ``ir_vss.png``
+   * - taps with their current
+     - ``bpe_taps.csv``
+   * - scan, four-state and BIST simulations of the final netlist
+     - ``simulation/scan.log``, ``simulation/chains.json``, ``simulation/xprop.log``, ``simulation/bist_clean.log``, ``simulation/bist_stuck.log``, ``simulation/virus.log``
+
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` ends by reading every view the way the chip team will, in plain OpenROAD sessions with the kit's own LEF and Liberty files (``flow/read_views.tcl``).
+
+- The LEF abstract and each Liberty view are read beside the kit, and their pins must agree in name and direction.
+  The block is then instantiated in a small wrapper with kit flip-flops, linked, and timed through one port of each clock in each direction.
+- The netlist is linked against the kit's cells and SRAMs, and every instance must find its Liberty cell.
+- The DEF is read with the kit's LEF files, and its pins, the netlist ports and the LEF pins must be the same names.
+- Each hand-off SDC is read on the netlist with the SPEF of its corner, followed by ``check_setup``, ``report_checks``, ``report_tns`` and ``report_worst_slack``.
+
+A read that fails or warns, an object that a constraint does not match, an unconstrained endpoint, a loaded net without parasitics or an input port with neither an input delay nor a bound fails ``make views``.
+The unused outputs of the histogram SRAMs (128 pins) drive nets without loads, which carry no parasitics, and ``rst_n`` and ``ring_rst_n`` have no input delay because ``set_max_delay`` bounds them.
+The GDS is not read back, since OpenROAD has no GDS reader, and only its header record is checked.
+The report lists each view with what was found, and the logs of the sessions are kept in ``build/views/read_views``.
+
+Hand-off constraints
+--------------------
+
+The committed constraints count the port budgets from the mean clock arrival at the block's registers, which the sign-off command's procedure ``at_mean_arrival`` measures on the layout.
+The hand-off constraints carry the same budgets as plain numbers, so that any STA tool can read them with nothing but the views and the kit's libraries.
+``flow/write_handoff_sdc.tcl`` reads the committed SDC of each mode on the final layout with the SPEF of each corner, and takes the register nearest the mean arrival as ``at_mean_arrival`` does.
+Every input delay then gains that register's clock arrival and every output delay loses it, the early arrival for ``-min`` and the late one for ``-max``.
+The delays count from the clock ports with the block's clock tree propagated, so each file belongs to one corner.
+Each file names at its top the script that wrote it and the two reference registers with their arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, early and late
+     - ``ring_clk``, early and late
+   * - slow
+     - 2.389 ns, 2.641 ns
+     - 0.858 ns, 0.948 ns
+   * - fast
+     - 0.956 ns, 1.056 ns
+     - 0.352 ns, 0.389 ns
+
+In run R005 a hit input at the slow corner has an input delay of 5.941 ns (3.3 + 2.641) for setup and 2.389 ns for hold, and ``res_data`` an output delay of 0.359 ns (3.0 - 2.641) for setup and -2.389 ns for hold.
+Timed with the hand-off files, every port and register has the slack that the committed constraints give it, to within 0.05 ps (func and shift at both corners).
+The mbist files equal the func files, as the committed mbist constraints read the functional ones.
+
+Clock insertion delay
+---------------------
+
+The delays below run from the clock port to the clock pins of the block's flip-flops and SRAMs on the final layout of run R005 with its SPEF.
+Each pin counts midway between its early and late arrival, which with the constraints' 5% derates is the arrival without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Flip-flops, least, mean and most
+     - SRAM clock pins
+     - Early to late with derates
+   * - ``clk``
+     - slow
+     - 2.424, 2.515, 2.586 ns
+     - 2.309 to 2.363 ns
+     - 2.194 to 2.715 ns
+   * - ``clk``
+     - fast
+     - 0.966, 1.006, 1.030 ns
+     - 0.918 to 0.946 ns
+     - 0.872 to 1.082 ns
+   * - ``ring_clk``
+     - slow
+     - 0.892, 0.903, 0.913 ns
+     - none
+     - 0.848 to 0.959 ns
+   * - ``ring_clk``
+     - fast
+     - 0.365, 0.370, 0.373 ns
+     - none
+     - 0.347 to 0.392 ns
+
+``clk`` reaches 6,512 flip-flops and the 24 clock pins of the SRAMs, and ``ring_clk`` 405 flip-flops.
+
+Power virus
+-----------
+
+The power virus is the testbench's workload run (``+test=workload``) on the final netlist: every lane takes a hypothesis each cycle with distinct bins, and the pass-through bus carries random data every cycle.
+Its window runs from the first hit to the last result, 27,037 to 90,653 ns, which leaves out the table loading through the ring before it.
+``bpe_virus.saif`` holds the toggle counts and times at 1 and 0 of every net of the block (scope ``bpe_tb/dut``) over exactly that window, 63,616 ns at the 8.316 ns clock.
+Sign-off computes 93.1 mW at the slow corner from the same run's activity on the final layout (run R005), which draws 86.2 mA from each rail at 1.08 V.
+
+IR drop and taps
+----------------
+
+The maps show the static drop of each rail at the virus's power, with the taps and the worst point marked.
+In run R005 the worst drop is 5.31 mV on VDD and 5.61 mV on VSS (0.49% and 0.52% of 1.08 V), against the 17.3 mV that sign-off holds at the virus's own power.
+Each tap is 30 um wide on TopMetal1, and its centre is given below with the current that flows through it at the virus's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Centre x (um)
+     - Current (mA)
+   * - VDD
+     - north
+     - 331.14
+     - 17.18
+   * - VDD
+     - south
+     - 505.46
+     - 17.37
+   * - VDD
+     - north
+     - 1028.42
+     - 16.69
+   * - VDD
+     - south
+     - 1551.38
+     - 19.26
+   * - VDD
+     - north
+     - 1725.70
+     - 15.71
+   * - VSS
+     - north
+     - 366.14
+     - 17.89
+   * - VSS
+     - south
+     - 540.46
+     - 20.09
+   * - VSS
+     - north
+     - 1063.42
+     - 17.43
+   * - VSS
+     - south
+     - 1586.38
+     - 15.90
+   * - VSS
+     - north
+     - 1760.70
+     - 14.89
+
+North taps lie at y = 1736.91 um and south taps at y = 5.67 um, within the die of 2091.84 x 1742.58 um.
+No tap carries more than 23% of its rail's current, so the chip's TopMetal2 rails can feed each tap alike.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 1.2:1, set from the synthesized area at 52% utilization (about 2.07 x 1.72 mm).
+The block is a rectangle of 2091.84 x 1742.58 um (1.2:1), fixed at RTL freeze for 52% utilization of the routed design.
 Signal pins lie on Metal2 and Metal3 at the edges named in the interface specification.
 The pass-through bus enters at the centre of the north edge and leaves at the centre of the south edge, so the readout block's bus needs no detour.
 
@@ -54,8 +217,8 @@ Clocks and resets
 
 ``clk`` runs at 120.24 MHz and ``ring_clk`` at 10 MHz, asynchronous to each other.
 Both resets are asserted asynchronously and released by two-stage synchronizers inside the block.
-Port budgets count from the mean clock arrival at the block's registers, which is about 2.2 ns after ``clk`` at the slow corner.
-The chip's clock tree must therefore deliver ``clk`` to the block's pin about that much earlier than to the registers that talk to it, or budget the difference.
+Port budgets count from the mean clock arrival at the block's registers, listed under Clock insertion delay.
+The chip's clock tree must therefore deliver ``clk`` to the block's pin that much earlier than to the registers that talk to it, or budget the difference.
 
 Test
 ----
@@ -63,3 +226,43 @@ Test
 ``test_mode`` and ``scan_en`` are 0 in functional use.
 For scan, ``test_mode`` is 1, both clocks run at 40 ns, and eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``.
 Memory BIST runs while ``mbist_en`` is 1 and reports on ``mbist_done`` and ``mbist_fail``, and the tables must be loaded again afterwards.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains of the final netlist (run R005) hold 6,917 flip-flops, and none of them inverts between ``scan_in`` and ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0, 1
+     - ``clk``
+     - 930
+   * - 2, 3
+     - ``clk``
+     - 931
+   * - 4, 5, 6
+     - ``clk``
+     - 930
+   * - 7
+     - ``ring_clk``
+     - 405
+
+A load or unload therefore takes 931 shift cycles, 37.24 us at 40 ns.
+
+Shift protocol
+~~~~~~~~~~~~~~
+
+The netlist simulation of the scan chains runs this sequence, and the shift constraints time it.
+
+- ``test_mode`` is held at 1 through load, capture and unload, so the resets come straight from ``rst_n`` and ``ring_rst_n``.
+  Both resets are released before the first shift and are held still while the clocks run.
+- Both clocks run at 40 ns, and the simulation puts ``ring_clk`` 10 ns behind ``clk``.
+- With ``scan_en`` at 1 the chains shift on each rising edge of their clock.
+  ``scan_in`` changes 16 ns after the rising edge, and ``scan_out`` is sampled just before the next rising edge.
+- A bit applied after shift edge k leaves ``scan_out`` after edge k + L, for a chain of L flip-flops.
+- To capture, ``scan_en`` falls 16 ns after a rising edge of ``clk`` and rises 16 ns after the next, so every flip-flop captures on exactly one edge of its own clock.
+- After the capture the last flip-flop of each chain is already on ``scan_out``, and the chain unloads in L - 1 further shift edges while the next pattern is loaded.
