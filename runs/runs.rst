@@ -52,3 +52,12 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 750,931
      - ``r004_outline_and_window.rst``
+   * - R005
+     - GDS, ECO stage and whole sign-off
+     - +1.129 (slow), +3.291 (fast)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 752,727
+     - ``r005_review_findings.rst``
