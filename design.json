@@ -63,12 +63,14 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=slot_reuse",
-      "+test=empty",
+      "+test=slots",
+      "+test=geometry",
+      "+test=results",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
       "+test=mbist",
+      "+test=mbist_fault +sram_fault=g_lane[5].u_lane.u_table +sram_fault_word=300 +sram_fault_bit=9",
       "+test=model"
     ]
   },

@@ -594,6 +594,34 @@ BIST follows the level of ``mbist_en``, sampled on ``clk``.
 - With ``mbist_en`` high through a core reset, BIST starts after the reset and no sweep runs first.
 - A ring command that reaches the core during BIST is acknowledged without effect, a read answers 0, and the refused flag is set.
 
+BIST run time
+~~~~~~~~~~~~~
+
+March C- takes 5,120 cycles, because w0 and r0 take one cycle at each of the 512 addresses and the four read-write elements take two: 512 × (1 + 4 × 2 + 1).
+From idle BIST adds 16 cycles to the March.
+Two take the request and find the block idle, three start the sequencer and raise ``*_BIST_EN`` with its idle cycle, eight bring the last read through the compare, and three lower ``*_BIST_EN`` and raise ``mbist_done``.
+
+Work in progress delays the start as a whole.
+The last drain's result must have entered the result FIFO, and the last operation must have left the dispatch register (stage D) 14 cycles before.
+A hit accepted at edge ``a`` has its last dispatch slot at ``a + 4``, so it holds the start as idle would at ``a + 18``.
+In the clear sweep the last clear is dispatched at the edge that samples ``mbist_en``.
+
+In the table, ``n`` is the edge that samples ``mbist_en`` high, ``r`` the edge that writes the last drain's result into the result FIFO (``res_valid`` rises after it if the FIFO was empty), and ``a`` the edge that accepted the last hit with hypotheses.
+
+.. list-table:: Edge after which ``mbist_done`` rises
+   :header-rows: 1
+
+   * - Entry
+     - ``mbist_done`` after edge
+   * - from idle
+     - ``n + 5136``
+   * - with hits or drains in progress
+     - ``max(n, r, a + 18) + 5136``
+   * - during the clear sweep
+     - ``n + 5150``
+   * - with ``mbist_en`` high through a core reset
+     - ``E2 + 5137``, one edge more than from idle because the controller leaves its initial state one edge after ``E2``
+
 Test mode
 ---------
 

@@ -6,11 +6,15 @@ synth = "build/synth/bpe.v"
 def = "build/flow/bpe_final.def"
 gds = "build/flow/bpe_final.gds"
 
+# The models follow the kit's datasheets, check their pin rules and take a stuck cell for the
+# BIST fault run. Every run also passes with the kit's own models.
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x16_c2_bm_bist.sv"]
 
 # MODES
 [[mode]]
@@ -110,9 +114,3 @@ reason = "the interface specification gives these bits of the result word as 0"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-
-[[extra_bench]]
-top = "bpe_stress_tb"
-files = ["tb/bpe_stress_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=geometry +seed=1", "+test=geometry +seed=2", "+test=centroid +seed=1", "+test=bist +seed=1", "+test=traffic +seed=1"]

@@ -9,14 +9,15 @@ module bpe_tb;
   // TIMING RULES
   localparam int PT_OFFSET = 1;           // pt_in sampled at edge n is on pt_out after edge n + 1
   localparam int RING_OFFSET = 0;         // a ring byte sampled at edge m is on ring_out after edge m
-  localparam int CLOSE_BLOCK = 64;        // hit_ready low after edges c .. c + 64 for a closing word at c
-  localparam int CLOSE_ONLY_BLOCK = 60;   // the same for a close-only word, which has no hypotheses
-  localparam int FIFO_BLOCK = 59;         // and after edges p .. p + 59 when the drain waited for a pop at p
   localparam int SWEEP_EARLIEST = 250;    // ready after edge E2 + 250 at the earliest
   localparam int SWEEP_LATEST = 288;      // and by E2 + 288
-  localparam int MARCH_CYCLES = 5120;     // ten accesses on each of 512 table words
-  localparam int MARCH_LATEST = 8000;
+  localparam int BIST_EXIT_LATEST = 460;  // a short request also waits for drains in progress
+  localparam int BIST_CYCLES = 5136;      // mbist_en sampled high to mbist_done, from idle
+  localparam int BIST_RESET_CYCLES = 5137;  // E2 to mbist_done, mbist_en high through reset
+  localparam int PIPELINE_SETTLE = 14;    // BIST starts as from idle 14 edges after the last dispatch
+  localparam int BIST_LATEST = 8000;
   localparam int RESULT_DEPTH = 4;
+  localparam int DRAIN_OPS = 64;
   localparam int READY_SLACK = 8;         // a table command may hold back a hit for three cycles
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -138,8 +139,12 @@ module bpe_tb;
   logic [31:0] table_word [LANES][512];
   bit          table_known [LANES][512];
   longint      hit_block_until;
+  longint      last_slot_edge;        // dispatch edge of the last hypothesis slot reserved
+  longint      last_hit_edge;         // edge that accepted the last hit with hypotheses
   bit          drain_waits;
-  longint      drain_close_edge;
+  longint      drain_earliest;
+  int          closes_seen;
+  int          heavy_results;
   int          hits_accepted;
   int          hits_counted;
   int          hits_discarded;
@@ -183,10 +188,11 @@ module bpe_tb;
     discards = 0;
     refused_flag = 0;
     hit_block_until = 0;
+    last_slot_edge = 0;
     drain_waits = 0;
   endfunction
 
-  // Tables are undefined after BIST and must be loaded again.
+  // Drains already started keep their results. Tables are undefined after BIST.
   function automatic void model_bist_entry();
     for (int t = 0; t < TAGS; t++) begin
       slot_state[t] = FREE;
@@ -214,6 +220,7 @@ module bpe_tb;
     int lane;
     int index;
     int bin;
+    logic [63:0] result;
     tag = hit_tag(hit);
     model_settle(n);
     hits_accepted++;
@@ -228,6 +235,8 @@ module bpe_tb;
       slot_hits[tag]++;
       if (hit_block_until < n)
         hit_block_until = n;
+      last_slot_edge = n + SLOTS + 2;
+      last_hit_edge = n;
       for (int h = 0; h < 16; h++) begin
         lane = h % LANES;
         index = table_index(slot_rec[tag], hit, h / LANES);
@@ -239,11 +248,18 @@ module bpe_tb;
       end
     end
     if (hit_last(hit)) begin
-      drain_waits = expected_results.size() >= RESULT_DEPTH;
-      drain_close_edge = n;
-      expected_results.push_back(model_result(tag));
+      result = model_result(tag);
+      if (result[36:16] > 21'd131071)
+        heavy_results++;
+      expected_results.push_back(result);
       slot_state[tag] = CLOSING;
-      hit_block_until = drain_waits ? NEVER : n + (hit_empty(hit) ? CLOSE_ONLY_BLOCK : CLOSE_BLOCK);
+      closes_seen++;
+
+      // The drain's 64 operations follow the closing word's own slots, and the next hit's
+      // slots follow the drain.
+      drain_earliest = (last_slot_edge + 1 > n + 1) ? last_slot_edge + 1 : n + 1;
+      drain_waits = expected_results.size() > RESULT_DEPTH;
+      hit_block_until = drain_waits ? NEVER : drain_earliest + DRAIN_OPS - SLOTS - 3;
     end
   endfunction
 
@@ -264,6 +280,7 @@ module bpe_tb;
     pend_edge = n;
   endfunction
 
+  // A waiting drain may take the entry that this pop frees, starting at the pop edge at the earliest.
   function automatic void model_taken(logic [63:0] res, longint n);
     logic [63:0] expected;
     results_taken++;
@@ -280,9 +297,9 @@ module bpe_tb;
                      result_text(expected)));
     if (drain_waits) begin
       drain_waits = 0;
-      hit_block_until = drain_close_edge + CLOSE_ONLY_BLOCK;
-      if (n + FIFO_BLOCK > hit_block_until)
-        hit_block_until = n + FIFO_BLOCK;
+      if (n > drain_earliest)
+        drain_earliest = n;
+      hit_block_until = drain_earliest + DRAIN_OPS - SLOTS - 3;
     end
   endfunction
 
@@ -322,8 +339,10 @@ module bpe_tb;
   int          hits_sent;
   int          hit_gap_percent;
   int          dependency_margin;
-  int          res_mode;             // 0 ready, 1 random, 2 held low
+  int          res_mode;             // 0 ready, 1 random, 2 held low, 3 alternating, 4 bursts
   int          res_percent;
+  int          res_burst;
+  bit          res_level;
   int          pt_percent;
 
   function automatic int push_record(logic [63:0] rec, int idle = 0, int after_hits = 0);
@@ -392,10 +411,16 @@ module bpe_tb;
   longint      sweep_start;
   longint      ready_edge;
   longint      bist_start;
+  bit          bist_from_reset;
+  bit          bist_from_sweep;
+  bit          bist_exact;            // the test knows every result and hit that the start waits for
+  bit          memory_faulty;         // a table word read back differently from what was written
+  longint      last_result_edge;      // edge after which a result entered the empty result FIFO
   longint      release_count;
   longint      last_reset_edge;
   int          mbist_low_count;
   bit          done_seen;
+  bit          fail_seen;
   bit          sweep_late_reported;
   bit          hit_ready_q;
   bit          trk_ready_q;
@@ -406,6 +431,38 @@ module bpe_tb;
   bit          pt_carried_hist [8];
   bit          pt_have_last;
   logic [127:0] pt_last;
+
+  // Work in progress moves the start of the March: a drain's result must be in the FIFO, and the
+  // last operation in the dispatch register (edge 4 after a hit, the sampling edge in the clear
+  // sweep) must be 14 edges back.
+  function automatic void check_bist_time();
+    longint start;
+    longint expected;
+    string origin;
+    origin = bist_from_reset ? "E2" : "mbist_en";
+    if (bist_from_reset) begin
+      expected = bist_start + BIST_RESET_CYCLES;
+    end else begin
+      start = bist_start;
+      if (last_result_edge > start)
+        start = last_result_edge;
+      if (last_hit_edge + SLOTS + 2 + PIPELINE_SETTLE > start)
+        start = last_hit_edge + SLOTS + 2 + PIPELINE_SETTLE;
+      if (bist_from_sweep && bist_start + PIPELINE_SETTLE > start)
+        start = bist_start + PIPELINE_SETTLE;
+      expected = start + BIST_CYCLES;
+    end
+    $display("bpe_tb: mbist_done %0d cycles after %s, %0d after the last result, %0d after the last hit",
+             core_edge - bist_start, origin, core_edge - last_result_edge, core_edge - last_hit_edge);
+    if (bist_exact || bist_from_reset) begin
+      if (core_edge != expected)
+        fail($sformatf("mbist_done %0d cycles after %s, expected %0d", core_edge - bist_start, origin,
+                       expected - bist_start));
+    end else if (core_edge < expected) begin
+      fail($sformatf("mbist_done %0d cycles after %s, expected %0d at the earliest", core_edge - bist_start,
+                     origin, expected - bist_start));
+    end
+  endfunction
 
   always @(negedge clk) begin : core_side
     bit rst_at_edge;
@@ -457,9 +514,13 @@ module bpe_tb;
       sweep_late_reported = 0;
       phase = mbist_en ? PH_BIST : PH_SWEEP;
       bist_start = core_edge;
-    end else if (phase == PH_RUN && mbist_en) begin
+      bist_from_reset = 1;
+      bist_from_sweep = 0;
+    end else if ((phase == PH_RUN || phase == PH_SWEEP) && mbist_en) begin
+      bist_from_sweep = phase == PH_SWEEP;
       phase = PH_BIST;
       bist_start = core_edge;
+      bist_from_reset = 0;
       model_bist_entry();
     end else if (phase == PH_BIST && !mbist_en) begin
       phase = PH_SWEEP;
@@ -468,8 +529,10 @@ module bpe_tb;
       sweep_late_reported = 0;
     end
     mbist_low_count = mbist_en ? 0 : mbist_low_count + 1;
-    if (phase != PH_BIST)
+    if (phase != PH_BIST) begin
       done_seen = 0;
+      fail_seen = 0;
+    end
 
     // OUTPUT CHECKS
     if (checks_on) begin
@@ -490,7 +553,8 @@ module bpe_tb;
                            core_edge - sweep_start));
           phase = PH_RUN;
           ready_edge = core_edge;
-        end else if (core_edge > sweep_start + SWEEP_LATEST && !sweep_late_reported) begin
+        end else if (core_edge > sweep_start + (sweep_after_reset ? SWEEP_LATEST : BIST_EXIT_LATEST)
+                     && !sweep_late_reported) begin
           fail("hit_ready and trk_ready still low long after the clear sweep");
           sweep_late_reported = 1;
         end
@@ -510,6 +574,8 @@ module bpe_tb;
                                 && pend_edge < core_edge - READY_SLACK)))
           fail("trk_ready low although the one-entry record register is empty");
       end
+      if (res_valid && !res_valid_q)
+        last_result_edge = core_edge;
       if (res_valid) begin
         if (expected_results.size() == 0)
           fail($sformatf("res_valid high with no result due (%s)", result_text(res_data)));
@@ -522,15 +588,20 @@ module bpe_tb;
       if (mbist_low_count >= 2 && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
         fail("mbist_done or mbist_fail high while mbist_en is low");
       if (phase == PH_BIST && mbist_en) begin
-        if (mbist_fail !== 1'b0)
-          fail("mbist_fail set with the kit's memory models");
-        if (mbist_done === 1'b1 && core_edge < bist_start + MARCH_CYCLES)
-          fail($sformatf("mbist_done after %0d cycles, March C- needs %0d", core_edge - bist_start,
-                         MARCH_CYCLES));
+        if (mbist_fail === 1'b1 && !memory_faulty)
+          fail("mbist_fail set, and every memory reads back what was written");
         if (done_seen && mbist_done !== 1'b1)
           fail("mbist_done fell while mbist_en is high");
-        if (mbist_done === 1'b1)
+        if (fail_seen && mbist_fail !== 1'b1)
+          fail("mbist_fail fell while mbist_en is high");
+        if (mbist_done === 1'b1 && !done_seen) begin
           done_seen = 1;
+          check_bist_time();
+          if (memory_faulty && mbist_fail !== 1'b1)
+            fail("mbist_fail low at mbist_done, and a table word reads back with a stuck bit");
+        end
+        if (mbist_fail === 1'b1)
+          fail_seen = 1;
       end
 
       // pass-through, sampled at this edge and due PT_OFFSET edges later
@@ -603,7 +674,16 @@ module bpe_tb;
     case (res_mode)
       0: res_ready = 1;
       1: res_ready = chance(res_percent);
-      default: res_ready = 0;
+      2: res_ready = 0;
+      3: res_ready = !res_ready;
+      default: begin
+        if (res_burst == 0) begin
+          res_level = !res_level;
+          res_burst = res_level ? urange(1, 6) : urange(1, 120);
+        end
+        res_burst--;
+        res_ready = res_level;
+      end
     endcase
     pt_in_valid = chance(pt_percent);
     pt_in_data = {rand32(), rand32(), rand32(), rand32()};
@@ -737,7 +817,8 @@ module bpe_tb;
         if (frame_item.refused)
           push_answer(0, 0);
         else
-          push_answer(table_word[lane][address], !table_known[lane][address] || frame_item.drop != 0);
+          push_answer(table_word[lane][address], !table_known[lane][address] || frame_item.drop != 0
+                      || frame_item.wild);
       end
       3: begin
         if (frame_item.refused)
@@ -1026,7 +1107,21 @@ module bpe_tb;
     model_settle(core_edge);
   endtask
 
+  task automatic wait_backlog(int limit);
+    while (hit_queue.size() > limit)
+      @(core_tick);
+  endtask
+
+  task automatic wait_close(int count);
+    while (closes_seen < count)
+      @(core_tick);
+  endtask
+
+  // A restart asserts the resets just after a falling edge, where the monitor has seen the last
+  // word that the pass-through carried.
   task automatic start_up(bit bist = 0);
+    if (checks_on)
+      @(core_tick);
     rst_n = 0;
     ring_rst_n = 0;
     mbist_en = bist;
@@ -1104,6 +1199,79 @@ module bpe_tb;
     table_sync(urange(0, 7), address);
   endtask
 
+  function automatic void pick_addresses(int dir_count, int column_count);
+    int value;
+    loaded_dirs.delete();
+    loaded_columns.delete();
+    while (loaded_dirs.size() < dir_count) begin
+      value = urange(0, 7);
+      if (!(value inside {loaded_dirs}))
+        loaded_dirs.push_back(value);
+    end
+    while (loaded_columns.size() < column_count) begin
+      value = urange(0, 31);
+      if (!(value inside {loaded_columns}))
+        loaded_columns.push_back(value);
+    end
+  endfunction
+
+  // Each word gets a base factor in all lanes, and some lanes get factors a few counts off it,
+  // so that the sixteen hypotheses of a hit fall into a few neighbouring bins.
+  task automatic load_spread_tables(int dir_count, int column_count);
+    int address;
+    int factor;
+    int low;
+    int high;
+    int other;
+    pick_addresses(dir_count, column_count);
+    foreach (loaded_dirs[d])
+      foreach (loaded_columns[c])
+        for (int s = 0; s < SLOTS; s++) begin
+          address = (loaded_dirs[d] << 6) | (loaded_columns[c] << 1) | s;
+          case (urange(0, 5))
+            0: factor = urange(1, 63);
+            1, 2, 3: factor = urange(64, 256);
+            4: factor = urange(257, 1024);
+            default: factor = urange(1025, 8191);
+          endcase
+          low = 0;
+          high = 255;
+          if (chance(20)) begin
+            low = urange(0, 200);
+            high = urange(low, 255);
+          end
+          ring_queue.push_back(write_frame(8'hff, address, make_word(factor, low, high)));
+          repeat (urange(1, 2)) begin
+            other = factor + urange(-4, 4);
+            if (other < 1)
+              other = 1;
+            ring_queue.push_back(write_frame(urange(1, 254), address, make_word(other, low, high)));
+          end
+        end
+    table_sync(urange(0, 7), address);
+  endtask
+
+  // Every lane and slot gets the same word, so all sixteen hypotheses of a hit share one bin.
+  task automatic load_flat_tables(int dir_count, int column_count, int factor);
+    int address;
+    pick_addresses(dir_count, column_count);
+    foreach (loaded_dirs[d])
+      foreach (loaded_columns[c])
+        for (int s = 0; s < SLOTS; s++) begin
+          address = (loaded_dirs[d] << 6) | (loaded_columns[c] << 1) | s;
+          ring_queue.push_back(write_frame(8'hff, address, make_word(factor, 0, 255)));
+        end
+    table_sync(urange(0, 7), address);
+  endtask
+
+  function automatic int random_column();
+    return loaded_columns[urange(0, loaded_columns.size() - 1)];
+  endfunction
+
+  function automatic int random_dir();
+    return loaded_dirs[urange(0, loaded_dirs.size() - 1)];
+  endfunction
+
   // TRACKS AND HITS
   function automatic logic [63:0] random_record(int tag);
     int shift;
@@ -1144,6 +1312,62 @@ module bpe_tb;
                    loaded_columns[urange(0, loaded_columns.size() - 1)], 0, 0, last, 0);
     if (last && chance(30))
       hit[33] = 1;
+    return hit;
+  endfunction
+
+  function automatic logic [47:0] close_only(logic [63:0] rec);
+    return make_hit(urange(0, 65535), urange(0, 255), urange(0, 31), rec_tag(rec), rec_gen(rec), 1, 1);
+  endfunction
+
+  function automatic longint hypothesis_prop(logic [63:0] rec, logic [47:0] hit, int h);
+    return word_prop(hit_depth(rec, hit), table_word[h % LANES][table_index(rec, hit, h / LANES)]);
+  endfunction
+
+  // Rows whose product |dy| * depth_scale lies within 1024 of a multiple of 65536, where the
+  // truncation to depth turns on the lowest product bits.
+  function automatic int edge_row(logic [63:0] rec);
+    int rows [$];
+    longint dy;
+    longint low;
+    for (int row = 0; row < 256; row++) begin
+      dy = longint'(row) * 256 + 128 - longint'(rec_entry(rec));
+      if (dy < 0)
+        dy = -dy;
+      low = (dy * longint'(rec_scale(rec))) % 65536;
+      if (low < 1024 || low >= 65536 - 1024)
+        rows.push_back(row);
+    end
+    if (rows.size() == 0)
+      return urange(0, 255);
+    return rows[urange(0, rows.size() - 1)];
+  endfunction
+
+  // A hit on a chosen row, timed so that one hypothesis lands in the window, and its neighbours with it.
+  function automatic logic [47:0] row_hit(logic [63:0] rec, int row, bit last);
+    logic [47:0] hit;
+    longint prop;
+    longint width;
+    longint time_count;
+    int h;
+    hit = make_hit(0, row, random_column(), rec_tag(rec), rec_gen(rec), last, 0);
+    h = urange(0, 15);
+    prop = hypothesis_prop(rec, hit, h);
+    width = longint'(BINS) << rec_shift(rec);
+    time_count = longint'(rec_window(rec)) + prop + longint'(urange(0, int'(width > 65535 ? 65535 : width) - 1));
+    if (time_count > 65535 || chance(3))
+      time_count = urange(0, 65535);
+    hit[15:0] = 16'(time_count);
+    return hit;
+  endfunction
+
+  // A hit whose hypotheses all land in one bin, with flat tables.
+  function automatic logic [47:0] pile_hit(logic [63:0] rec, int row, int column, int bin, bit last);
+    logic [47:0] hit;
+    longint time_count;
+    hit = make_hit(0, row, column, rec_tag(rec), rec_gen(rec), last, 0);
+    time_count = longint'(rec_window(rec)) + hypothesis_prop(rec, hit, 0)
+                 + (longint'(bin) << rec_shift(rec)) + urange(0, (1 << rec_shift(rec)) - 1);
+    hit[15:0] = 16'(time_count);
     return hit;
   endfunction
 
@@ -1723,21 +1947,218 @@ module bpe_tb;
     check_status(model_status(0), "after CLEAR");
   endtask
 
+  // GEOMETRY
+  function automatic logic [63:0] geometry_record(int tag);
+    int shift;
+    int window_start;
+    shift = chance(80) ? urange(0, 2) : urange(3, 9);
+    window_start = chance(85) ? urange(0, 12000) : urange(0, 65535);
+    return next_record(tag, window_start, shift, urange(0, 65535), urange(0, 65535), random_dir());
+  endfunction
+
+  // Short tracks over the whole range of depth_scale and entry_y, with rows near the points where
+  // the depth truncation turns, in two rounds with their own tables.
+  task automatic run_geometry();
+    logic [63:0] rec;
+    logic [47:0] hit;
+    int id;
+    int hits;
+    int row;
+    pt_percent = 50;
+    hit_gap_percent = 10;
+    start_up();
+    for (int round = 0; round < 2; round++) begin
+      res_mode = 1;
+      res_percent = 75;
+      load_spread_tables(2, 4);
+      for (int track = 0; track < 360; track++) begin
+        rec = geometry_record(urange(0, TAGS - 1));
+        id = push_record(rec);
+        hits = chance(70) ? 1 : urange(2, 4);
+        for (int i = 0; i < hits; i++) begin
+          row = chance(75) ? edge_row(rec) : urange(0, 255);
+          hit = row_hit(rec, row, i == hits - 1);
+          push_hit(hit, id);
+        end
+        if (chance(5))
+          push_junk(junk_hit(chance(30)));
+        if (track % 90 == 89)
+          res_mode = (res_mode == 1) ? 4 : 1;
+        wait_backlog(16);
+      end
+      wait_quiet();
+    end
+    check_status(model_status(0), "after geometry traffic");
+  endtask
+
+  // CENTROID AND RESULT TRAFFIC
+  // Depth is halved until every hypothesis passes the product check and the window fits below 65536.
+  function automatic logic [63:0] centroid_record(int tag, int factor, int shift, output int row);
+    int scale;
+    int entry;
+    longint depth;
+    longint prop;
+    longint window_start;
+    logic [63:0] rec;
+    logic [47:0] probe;
+    entry = urange(0, 65535);
+    row = urange(0, 255);
+    scale = urange(0, 65535);
+    do begin
+      rec = make_record(0, shift, entry, scale, random_dir(), tag, 0);
+      probe = make_hit(0, row, 0, tag, 0, 0, 0);
+      depth = hit_depth(rec, probe);
+      scale = scale / 2;
+    end while (((depth * factor) >> 8) + (longint'(BINS) << shift) > 60000);
+    scale = rec_scale(rec);
+    prop = (depth * factor) >> 8;
+    window_start = urange(0, int'(65535 - prop - (longint'(BINS) << shift)));
+    return next_record(tag, int'(window_start), shift, entry, scale, rec_dir(rec));
+  endfunction
+
+  // Pushes a track whose hits pile into bins peak - 1, peak and peak + 1, with a few strays,
+  // in random order so that increments of one bin follow each other closely.
+  task automatic push_pile(int tag, int factor, int total, int below_share, int above_share,
+                           int strays, int shift = -1);
+    logic [63:0] rec;
+    logic [47:0] hits [$];
+    logic [47:0] hit;
+    int row;
+    int column;
+    int peak;
+    int id;
+    int below;
+    int above;
+    int pick;
+    rec = centroid_record(tag, factor, (shift < 0) ? urange(0, 9) : shift, row);
+    column = random_column();
+    peak = urange(3, 60);
+    below = total * below_share / 100;
+    above = total * above_share / 100;
+    for (int i = 0; i < total; i++)
+      hits.push_back(pile_hit(rec, row, column, (i < below) ? peak - 1 : (i < below + above) ? peak + 1 : peak, 0));
+    for (int i = 0; i < strays; i++) begin
+      pick = urange(0, BINS - 1);
+      if (pick < peak - 2 || pick > peak + 2)
+        hits.push_back(pile_hit(rec, row, column, pick, 0));
+    end
+    for (int i = hits.size() - 1; i > 0; i--) begin
+      pick = urange(0, i);
+      hit = hits[i];
+      hits[i] = hits[pick];
+      hits[pick] = hit;
+    end
+    id = push_record(rec);
+    foreach (hits[i]) begin
+      hit = hits[i];
+      hit[32] = i == hits.size() - 1;
+      push_hit(hit, id);
+    end
+    if (hits.size() == 0)
+      push_hit(close_only(rec), id);
+  endtask
+
+  task automatic run_results();
+    logic [63:0] rec;
+    int factor;
+    int closes;
+    int id;
+    int row;
+    pt_percent = 70;
+    res_mode = 1;
+    res_percent = 60;
+    start_up();
+    factor = urange(300, 1200);
+    load_flat_tables(1, 2, factor);
+
+    // small piles with all fractions, back to back over the four slots
+    for (int k = 0; k < 16; k++) begin
+      push_pile(k % TAGS, factor, urange(20, 600), urange(0, 60), urange(0, 60), urange(0, 6));
+      wait_backlog(400);
+    end
+    wait_quiet();
+
+    // Heights above 2**17, the widest divisors, with slopes of both signs. Bins of 256 counts
+    // or more put every step of the fraction into track_time.
+    res_mode = 4;
+    push_pile(0, factor, 12400, 8, 47, 3, 8);
+    push_pile(1, factor, 13600, 41, 6, 2, 9);
+    push_pile(2, factor, 11800, 22, 33, 0, 8);
+    push_pile(3, factor, 9500, 50, 0, 4, 9);
+    wait_quiet();
+    if (heavy_results < 4)
+      fail($sformatf("bench: only %0d results had heights above 131071", heavy_results));
+    check_status(model_status(0), "after the piles");
+
+    // results after long idle gaps
+    pt_percent = 40;
+    res_mode = 0;
+    factor = urange(200, 900);
+    load_flat_tables(1, 2, factor);
+    for (int k = 0; k < 6; k++) begin
+      push_pile(urange(0, TAGS - 1), factor, urange(1, 60), urange(0, 50), urange(0, 50), urange(0, 3));
+      wait_quiet();
+      core_cycles(urange(200, 900));
+    end
+
+    // back-to-back drains of different slots with other counts, res_ready toggling
+    for (int round = 0; round < 4; round++) begin
+      res_mode = 3 + (round % 2);
+      for (int t = 0; t < TAGS; t++)
+        push_pile(t, factor, (t == round) ? urange(300, 700) : urange(1, 12), urange(0, 50),
+                  urange(0, 50), urange(0, 3));
+      for (int t = 0; t < TAGS; t++) begin
+        rec = centroid_record(t, factor, urange(0, 9), row);
+        id = push_record(rec);
+        push_hit(close_only(rec), id);
+      end
+      wait_quiet();
+    end
+
+    // a full FIFO, then results taken one at a time with gaps
+    res_mode = 2;
+    closes = closes_seen + 5;
+    for (int t = 0; t < 6; t++)
+      push_pile(t % TAGS, factor, urange(1, 40), urange(0, 50), urange(0, 50), 0);
+    wait_close(closes);
+    core_cycles(300);
+    for (int k = 0; k < 6; k++) begin
+      res_mode = 0;
+      @(core_tick);
+      res_mode = 2;
+      core_cycles(urange(1, 150));
+    end
+    res_mode = 1;
+    res_percent = 30;
+    for (int t = 0; t < 10; t++) begin
+      push_pile(t % TAGS, factor, urange(0, 3) == 0 ? 0 : urange(1, 30), urange(0, 50), urange(0, 50), 0);
+      if (chance(40))
+        push_junk(junk_hit(chance(50)));
+    end
+    wait_quiet();
+    check_status(model_status(0), "after result traffic");
+  endtask
+
   // MEMORY BIST
-  task automatic run_bist();
-    int limit;
-    limit = MARCH_LATEST;
-    for (int i = 0; i < limit && !(mbist_done === 1'b1); i++)
+  task automatic finish_bist(int linger = 20);
+    for (int i = 0; i < BIST_LATEST && !(mbist_done === 1'b1); i++)
       @(core_tick);
     if (mbist_done !== 1'b1)
       fail("mbist_done never rose");
-    if (mbist_fail !== 1'b0)
-      fail("mbist_fail set with the kit's memory models");
-    core_cycles(20);
+    core_cycles(linger);
     mbist_en = 0;
     core_cycles(3);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       fail("mbist_done and mbist_fail must clear after mbist_en falls");
+  endtask
+
+  // Entries whose start the bench can predict exactly set bist_exact: the ring is idle, and every
+  // result that BIST waits for enters an empty result FIFO. The request follows a falling edge, so
+  // that the monitor counts from the rising edge that samples it.
+  task automatic request_bist(bit exact);
+    @(core_tick);
+    bist_exact = exact;
+    mbist_en = 1;
   endtask
 
   task automatic run_mbist();
@@ -1745,6 +2166,10 @@ module bpe_tb;
     logic [63:0] rec;
     frame_t item;
     int id;
+    int factor;
+    int closes;
+    int row;
+    int delays [$];
     pt_percent = 60;
     res_mode = 0;
     start_up(1);
@@ -1761,7 +2186,7 @@ module bpe_tb;
     ring_read(item, value);
     if (value !== 0)
       fail("a table read during BIST must answer 0");
-    run_bist();
+    finish_bist();
     wait_ready();
     core_cycles(1);
     if (record_edge[id] != ready_edge + 1)
@@ -1798,13 +2223,13 @@ module bpe_tb;
     core_cycles(5);
     if (!res_valid)
       fail("bench: a result was meant to wait in the FIFO through BIST");
-    mbist_en = 1;
+    request_bist(0);
     core_cycles(1000);
     item = frame(0, 4, 0, 0, 0);
     item.refused = 1;
     ring_queue.push_back(item);
     ring_wait_idle();
-    run_bist();
+    finish_bist();
 
     // the dropped track's hits are discarded, the held results come out
     for (int i = 0; i < 5; i++)
@@ -1820,6 +2245,114 @@ module bpe_tb;
     wait_quiet();
     value = model_status(0);
     check_status(value, "after the second BIST");
+
+    // BIST from idle, then again from the clear sweep that follows it
+    request_bist(1);
+    finish_bist(urange(1, 30));
+    core_cycles(100);
+    request_bist(1);
+    finish_bist(urange(1, 30));
+    wait_ready();
+
+    // BIST requested while one drain runs, ends or has its result still in the making
+    factor = urange(100, 600);
+    load_flat_tables(1, 1, factor);
+    delays = '{6, 30, 58, 64, 70, 76, 84, 96};
+    foreach (delays[k]) begin
+      res_mode = (k % 3 == 2) ? 2 : 1;
+      push_pile(k % TAGS, factor, urange(30, 400), urange(0, 50), urange(0, 50), urange(0, 4));
+      closes = closes_seen + 1;
+      wait_close(closes);
+      core_cycles(delays[k]);
+      request_bist(1);
+      if (k % 2 == 1) begin
+        // a short request, which ends before the March does
+        core_cycles(urange(1, 12));
+        mbist_en = 0;
+        core_cycles(3);
+      end else begin
+        finish_bist(urange(1, 30));
+      end
+      wait_ready();
+      res_mode = 1;
+      load_flat_tables(1, 1, factor);
+      wait_quiet();
+    end
+
+    // two drains behind each other, BIST requested once the second has started
+    res_mode = 0;
+    for (int k = 0; k < 3; k++) begin
+      push_pile(0, factor, urange(30, 200), urange(0, 50), urange(0, 50), 0);
+      push_pile(1, factor, urange(2, 40), urange(0, 50), urange(0, 50), 0);
+      closes = closes_seen + 2;
+      wait_close(closes);
+      while (!hit_ready)
+        @(core_tick);
+      core_cycles(k * 7);
+      request_bist(1);
+      finish_bist(urange(1, 30));
+      wait_ready();
+      load_flat_tables(1, 1, factor);
+      wait_quiet();
+    end
+
+    // BIST requested right behind the hits of an open track, which it drops
+    for (int k = 0; k < 3; k++) begin
+      rec = centroid_record(k, factor, urange(0, 9), row);
+      id = push_record(rec);
+      for (int i = 0; i < 6; i++)
+        push_hit(pile_hit(rec, row, random_column(), urange(0, BINS - 1), 0), id);
+      wait_hits_sent();
+      core_cycles(k * 6);
+      request_bist(1);
+      finish_bist(urange(1, 30));
+      wait_ready();
+      load_flat_tables(1, 1, factor);
+      wait_quiet();
+    end
+    check_status(model_status(0), "after BIST with work in flight");
+  endtask
+
+  // A stuck cell in the table word named by +sram_fault_word shows as a word that reads back
+  // differently from what was written, and BIST must then report it.
+  task automatic run_mbist_fault();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    frame_t item;
+    int word;
+    pt_percent = 50;
+    res_mode = 1;
+    res_percent = 60;
+    start_up();
+    if (!$value$plusargs("sram_fault_word=%d", word) || word < 0 || word > 511) begin
+      fail("bench: +sram_fault_word names the table word to probe, 0 to 511");
+      return;
+    end
+
+    memory_faulty = 0;
+    for (int k = 0; k < 2; k++) begin
+      pattern = (k == 0) ? 32'h0000_0000 : 32'hffff_ffff;
+      ring_queue.push_back(write_frame(8'hff, word, pattern));
+      for (int l = 0; l < LANES; l++) begin
+        item = table_read_frame(l, word);
+        item.wild = 1;
+        ring_read(item, value);
+        if (value !== pattern) begin
+          memory_faulty = 1;
+          $display("bpe_tb: table word %0d of lane %0d reads %h, written %h", word, l, value, pattern);
+        end
+      end
+    end
+    for (int l = 0; l < LANES; l++)
+      table_known[l][word] = 0;
+    if (!memory_faulty)
+      $display("bpe_tb: table word %0d reads back as written in every lane, so BIST must pass", word);
+
+    wait_quiet();
+    request_bist(1);
+    finish_bist(urange(1, 30));
+    wait_ready();
+    check_status(model_status(0), "after BIST");
   endtask
 
   // REFERENCE MODEL CASES
@@ -1951,6 +2484,19 @@ module bpe_tb;
     sweep_start = 0;
     ready_edge = 0;
     bist_start = 0;
+    bist_from_reset = 0;
+    bist_from_sweep = 0;
+    bist_exact = 0;
+    memory_faulty = 0;
+    last_result_edge = 0;
+    last_hit_edge = 0;
+    last_slot_edge = 0;
+    drain_earliest = 0;
+    closes_seen = 0;
+    heavy_results = 0;
+    fail_seen = 0;
+    res_burst = 0;
+    res_level = 0;
     sweep_late_reported = 0;
     hit_ready_q = 0;
     trk_ready_q = 0;
@@ -2020,7 +2566,12 @@ module bpe_tb;
       period_ns = 8.316;
     prng = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
     void'(rand32());
-    watchdog_cycles = 60000;
+    case (test_name)
+      "results": watchdog_cycles = 200000;
+      "geometry": watchdog_cycles = 120000;
+      "mbist": watchdog_cycles = 150000;
+      default: watchdog_cycles = 60000;
+    endcase
     $display("bpe_tb: test %s seed %0d clk period %0.3f ns", test_name, seed, period_ns);
 
     half_period = period_ns / 2.0;
@@ -2035,12 +2586,17 @@ module bpe_tb;
     case (test_name)
       "workload": run_workload();
       "random": run_random();
-      "slot_reuse": run_slot_reuse();
-      "empty": run_empty();
+      "slots": begin
+        run_slot_reuse();
+        run_empty();
+      end
+      "geometry": run_geometry();
+      "results": run_results();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "ring": run_ring();
       "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
       "model": run_model();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
