@@ -3,7 +3,7 @@ Penang-BPE design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
-R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, and R18 to R22 from a review of the routed design at RTL freeze.
+R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, and R23 from the testbench's SRAM models.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +124,8 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - low
      - The target is ``make equiv``.
      - CI
+   * - R23
+     - A core reset during BIST clears ``*_BIST_EN`` and ``*_BIST_MEN`` at the same edge, so the SRAMs get no idle cycle around the switch that their datasheets ask for.
+     - low
+     - Open, no fix under freeze. Table contents are undefined after BIST and are loaded again, and the clear sweep after the reset rewrites every histogram word.
+     - the testbench's SRAM models stop on it; no run resets the core during BIST

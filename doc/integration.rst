@@ -227,6 +227,14 @@ Test
 For scan, ``test_mode`` is 1, both clocks run at 40 ns, and eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``.
 Memory BIST runs while ``mbist_en`` is 1 and reports on ``mbist_done`` and ``mbist_fail``, and the tables must be loaded again afterwards.
 
+BIST run time
+~~~~~~~~~~~~~
+
+From idle, ``mbist_done`` rises 5,136 cycles after the edge that samples ``mbist_en`` high, 42.7 us at 8.316 ns: 5,120 cycles of March C- on 512 addresses and 16 of entry and exit.
+Work in progress, the clear sweep and a core reset move the start as the table in the interface specification (Memory BIST, BIST run time) gives, and the testbench checks each case to the cycle.
+A tester program that raises ``mbist_en`` from idle can therefore sample ``mbist_done`` and ``mbist_fail`` from cycle 5,137 on.
+The BIST simulation of the final netlist raises ``mbist_en`` as soon as ``hit_ready`` rises after the reset's clear sweep, and sees ``mbist_done`` 5,149 cycles later.
+
 Scan chains
 ~~~~~~~~~~~
 
