@@ -23,12 +23,12 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - A drain that only read left track A's counts in the window, and the next track in the slot counted on top of them.
      - high
      - A drain operation reads and clears, and forwards zero to the three operations behind it.
-     - bench ``test=slot_reuse``
+     - bench ``test=slots``
    * - R3
      - A record for a just-closed slot rewrote the fields that the closing track's last hit and its result still used.
      - medium
      - Records wait in a one-entry register until the slot is free, and the result carries its own copy of the fields.
-     - bench ``test=slot_reuse``
+     - bench ``test=slots``
    * - R4
      - At 6 lanes 8 direction bins, 32 columns and 3 slots need 768 table words, not 512.
      - medium
@@ -73,12 +73,12 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - The slot was freed only after the peak finder finished, so the first hits of the next track in the slot found no open tag and were discarded, and a short track's closing word with them; the slot then never closed and ``trk_ready`` stayed low.
      - high
      - The slot is freed when its drain starts, and no hit is accepted between a closing word and that point.
-     - bench ``test=slot_reuse``, ``test=model``
+     - bench ``test=slots``, ``test=model``
    * - R13
      - A second drain starting before the first drain's last count reached the peak finder overwrote the tag, hit count and window of the result in progress.
      - high
      - The peak finder queues the fields of each drain in flight and moves them with the divider's operands at the last bin.
-     - bench ``test=slot_reuse``
+     - bench ``test=slots``
    * - R14
      - An asynchronous reset assertion near a clock edge changed table address and enable inside an access, so tables that should survive the reset could be damaged.
      - high
@@ -88,7 +88,7 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - A track without hits could never close, so its slot hung and blocked the track link.
      - medium
      - A close-only word (``last`` and ``empty``) closes a track without hypotheses or a hit count; the empty result is specified.
-     - bench ``test=empty``
+     - bench ``test=slots``
    * - R16
      - A reset of one side cleared held command or answer data that the other side was about to sample.
      - high
@@ -98,7 +98,7 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - After a core reset, the remaining hits of a lost track were counted into the next track with the same tag, and its last word closed that track.
      - high
      - A generation bit in records and hits; a hit whose ``gen`` differs from the open track's is discarded and counted.
-     - bench ``test=core_reset``, ``test=empty``
+     - bench ``test=core_reset``, ``test=slots``
    * - R18
      - A new netlist (a resynthesis or an ECO) set the die again from its own area, so the outline that chip integration holds could move.
      - high

@@ -90,14 +90,14 @@ Each file names at its top the script that wrote it and the two reference regist
      - 0.956 ns, 1.056 ns
      - 0.352 ns, 0.389 ns
 
-In run R005 a hit input at the slow corner has an input delay of 5.941 ns (3.3 + 2.641) for setup and 2.389 ns for hold, and ``res_data`` an output delay of 0.359 ns (3.0 - 2.641) for setup and -2.389 ns for hold.
+In run R007 a hit input at the slow corner has an input delay of 5.941 ns (3.3 + 2.641) for setup and 2.389 ns for hold, and ``res_data`` an output delay of 0.359 ns (3.0 - 2.641) for setup and -2.389 ns for hold.
 Timed with the hand-off files, every port and register has the slack that the committed constraints give it, to within 0.05 ps (func and shift at both corners).
 The mbist files equal the func files, as the committed mbist constraints read the functional ones.
 
 Clock insertion delay
 ---------------------
 
-The delays below run from the clock port to the clock pins of the block's flip-flops and SRAMs on the final layout of run R005 with its SPEF.
+The delays below run from the clock port to the clock pins of the block's flip-flops and SRAMs on the final layout of run R007 with its SPEF.
 Each pin counts midway between its early and late arrival, which with the constraints' 5% derates is the arrival without derates.
 
 .. list-table::
@@ -137,13 +137,13 @@ Power virus
 The power virus is the testbench's workload run (``+test=workload``) on the final netlist: every lane takes a hypothesis each cycle with distinct bins, and the pass-through bus carries random data every cycle.
 Its window runs from the first hit to the last result, 27,037 to 90,653 ns, which leaves out the table loading through the ring before it.
 ``bpe_virus.saif`` holds the toggle counts and times at 1 and 0 of every net of the block (scope ``bpe_tb/dut``) over exactly that window, 63,616 ns at the 8.316 ns clock.
-Sign-off computes 93.1 mW at the slow corner from the same run's activity on the final layout (run R005), which draws 86.2 mA from each rail at 1.08 V.
+Sign-off computes 93.1 mW at the slow corner from the same run's activity on the final layout (run R007), which draws 86.2 mA from each rail at 1.08 V.
 
 IR drop and taps
 ----------------
 
 The maps show the static drop of each rail at the virus's power, with the taps and the worst point marked.
-In run R005 the worst drop is 5.31 mV on VDD and 5.61 mV on VSS (0.49% and 0.52% of 1.08 V), against the 17.3 mV that sign-off holds at the virus's own power.
+In run R007 the worst drop is 5.31 mV on VDD and 5.61 mV on VSS (0.49% and 0.52% of 1.08 V), against the 17.3 mV that sign-off holds at the virus's own power.
 Each tap is 30 um wide on TopMetal1, and its centre is given below with the current that flows through it at the virus's power.
 
 .. list-table::
@@ -238,7 +238,7 @@ The BIST simulation of the final netlist raises ``mbist_en`` as soon as ``hit_re
 Scan chains
 ~~~~~~~~~~~
 
-The chains of the final netlist (run R005) hold 6,917 flip-flops, and none of them inverts between ``scan_in`` and ``scan_out``.
+The chains of the final netlist (run R007) hold 6,917 flip-flops, and none of them inverts between ``scan_in`` and ``scan_out``.
 
 .. list-table::
    :header-rows: 1

@@ -70,3 +70,12 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 752,727
      - ``r006_clean_checkout.rst``
+   * - R007
+     - clean checkout: GDS, whole sign-off (PASS), views, release
+     - +1.129 (slow), +3.291 (fast)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 752,727
+     - ``r007_release.rst``
