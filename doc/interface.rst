@@ -548,6 +548,7 @@ Resets
 ``E1`` is the first rising edge of a clock at which its reset is sampled high, and the domain leaves reset after ``E2``.
 Registers that drive SRAM inputs have no asynchronous reset.
 They clear at the next clock edge, so a reset asserted between edges changes no SRAM pin inside an access.
+The one exception is ``*_BIST_EN``, which falls one edge later behind a BIST access (see Core reset during BIST).
 
 Core reset (``rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,6 +623,48 @@ In the table, ``n`` is the edge that samples ``mbist_en`` high, ``r`` the edge t
    * - with ``mbist_en`` high through a core reset
      - ``E2 + 5137``, one edge more than from idle because the controller leaves its initial state one edge after ``E2``
 
+Core reset during BIST
+~~~~~~~~~~~~~~~~~~~~~~
+
+This is the behaviour of release 1.1.
+``R1`` is the first rising edge of ``clk`` after ``rst_n`` is asserted, and ``R2`` the edge after it.
+The two-stage synchronizer holds the core in reset at both, whatever the length of the pulse, so ``E2`` is ``R2`` or later.
+The table gives the SRAM pins as each macro samples them, at the edge after the one that sets them.
+
+.. list-table:: SRAM pins around a core reset during BIST
+   :header-rows: 1
+
+   * - Sampled at
+     - ``*_MEN``, ``*_BIST_MEN``
+     - ``*_BIST_EN``
+   * - ``R1``
+     - as BIST drives them
+     - as BIST drives it
+   * - ``R1 + 1``
+     - 0
+     - as at ``R1`` if ``*_BIST_MEN`` was 1 at ``R1``, else 0
+   * - ``R1 + 2`` to ``E2 + 1``
+     - 0
+     - 0
+
+Every macro therefore sees ``*_BIST_EN`` fall with an idle cycle on each side, at any point of the March, in the cycles that enter or leave it, and in the settling cycles after the last read.
+Both ports of a histogram macro follow its one BIST interface.
+Release 1.0 clears ``*_BIST_EN`` at ``R1`` together with the accesses, so a macro that is accessed at ``R1`` sees ``*_BIST_EN`` fall right behind the access, which breaks the datasheet's idle-cycle rule.
+
+- ``mbist_done`` and ``mbist_fail`` fall when ``rst_n`` is asserted and are 0 during the reset.
+  A result of the interrupted March is not kept.
+- With ``mbist_en`` high through the reset, BIST starts again from its first element, and ``mbist_done`` rises after ``E2 + 5137`` as in the table above.
+  ``mbist_fail`` then reports only the new run.
+- With ``mbist_en`` low after the reset, the clear sweep runs and ``mbist_done`` and ``mbist_fail`` stay 0.
+  A new ``mbist_en`` during the sweep or after it starts BIST as the table above gives for that entry.
+- Table contents are undefined, as after any BIST, and must be loaded again.
+- The ring side is not affected: frames pass with one ``ring_clk`` of latency, and commands keep entering the command FIFO.
+  The refused flag is cleared with the rest of the status.
+- A ring command whose request is held across the reset reaches the core after ``E2``.
+  With ``mbist_en`` low it is executed once during the sweep.
+  With ``mbist_en`` high it arrives after BIST has started again, so it is refused, a read answers 0 and the refused flag is set.
+- A hit or record offered in the first cycle after ``E2`` waits, because ``hit_ready`` and ``trk_ready`` stay low through the sweep or the new BIST, and is accepted in the first cycle in which they are high.
+
 Test mode
 ---------
 
@@ -659,7 +702,9 @@ Where requests meet
    * - Ring commands during BIST
      - refused, flagged, and a read answers 0
    * - Ring commands during a core reset
-     - held, then executed once after it
+     - held, then executed once after it, or refused if ``mbist_en`` is high through the reset
+   * - A core reset during BIST
+     - the March stops, every SRAM is idle one cycle each side of the ``*_BIST_EN`` fall, and ``mbist_done`` and ``mbist_fail`` are 0 until a new run ends
    * - A fifth ring command while four wait
      - dropped, overflow flag set
    * - ``res_ready`` held low
