@@ -1,0 +1,529 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two gate-level netlists.
+
+Every net of the released layout's netlist and of the new synthesized netlist is simulated on the
+same random words of the registers, ports and macro outputs. Register inputs, macro inputs and
+output ports whose words differ are the change. Each changed point gets the new netlist's gates,
+copied from its input back to nets whose words the released netlist already has; of those, the
+one driven nearest the point is taken. The patch is written as plain lines for the layout script.
+"""
+import argparse
+import fnmatch
+import random
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
+
+
+# LIBERTY
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}      # pin -> function text
+        self.next_state = None
+        self.clear = None
+        self.clocked_on = None
+        self.is_gate = False   # integrated clock gate
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        cell = None
+        pin = None
+        direction = None
+        in_ff = False
+        with open(path) as handle:
+            for line in handle:
+                text = line.strip()
+                match = re.match(r'cell\s*\(\s*"?([\w]+)"?\s*\)', text)
+                if match:
+                    cell = cells.setdefault(match.group(1), Cell(match.group(1)))
+                    pin = None
+                    in_ff = False
+                    continue
+                if cell is None:
+                    continue
+                match = re.match(r'pin\s*\(\s*"?([\w]+)"?\s*\)', text)
+                if match:
+                    pin = match.group(1)
+                    direction = None
+                    continue
+                match = re.match(r'(ff|latch)\s*\(', text)
+                if match:
+                    in_ff = match.group(1) == "ff"
+                    continue
+                if text.startswith("statetable"):
+                    cell.is_gate = True
+                match = re.match(r'direction\s*:\s*"?(\w+)"?', text)
+                if match and pin:
+                    direction = match.group(1)
+                    if direction == "input" and pin not in cell.inputs:
+                        cell.inputs.append(pin)
+                    elif direction == "output":
+                        cell.outputs.setdefault(pin, None)
+                    continue
+                match = re.match(r'(function|state_function)\s*:\s*"([^"]*)"', text)
+                if match and pin and direction == "output":
+                    cell.outputs[pin] = match.group(2)
+                    continue
+                match = re.match(r'(next_state|clear|clocked_on)\s*:\s*"([^"]*)"', text)
+                if match and in_ff:
+                    setattr(cell, match.group(1), match.group(2))
+    return cells
+
+
+def compile_function(text, pins):
+    """Turns a Liberty function into a Python expression over words of WIDTH bits."""
+    expression = text.replace("*", "&").replace("+", "|").replace("!", "~")
+    expression = re.sub(r"\b1\b", "MASK", expression)
+    expression = re.sub(r"\b0\b", "0", expression)
+    for name in re.findall(r"[A-Za-z_]\w*", expression):
+        if name != "MASK" and name not in pins:
+            raise ValueError(f"function {text} names {name}")
+    return compile(f"({expression}) & MASK", text, "eval")
+
+
+# NETLIST
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bh][0-9a-fA-FxzXZ_]+|\d+|\[|\]|:|[(){},;.=]")
+
+
+class Netlist:
+    def __init__(self, path):
+        self.instances = {}    # name -> (master, {pin: [bit nets]})
+        self.ports = {}        # bit name -> direction
+        self.widths = {}
+        text = open(path).read()
+        text = re.sub(r"//[^\n]*", "", text)
+        self.tokens = [token.rstrip() if token.startswith("\\") else token for token in TOKEN.findall(text)]
+        self.position = 0
+        self.parse()
+
+    def next(self):
+        token = self.tokens[self.position]
+        self.position += 1
+        return token
+
+    def peek(self):
+        return self.tokens[self.position]
+
+    def parse(self):
+        while self.next() != "module":
+            pass
+        self.next()
+        while self.next() != ";":
+            pass
+        while True:
+            token = self.next()
+            if token == "endmodule":
+                return
+            if token in ("input", "output", "inout", "wire"):
+                self.declaration(token)
+            elif token == "assign":
+                raise ValueError("assign statements are not expected in a mapped netlist")
+            else:
+                self.instance(token)
+
+    def declaration(self, kind):
+        low, high = 0, 0
+        if self.peek() == "[":
+            self.next()
+            high = int(self.next())
+            self.next()
+            low = int(self.next())
+            self.next()
+        while True:
+            name = self.next()
+            if high != low or high != 0:
+                self.widths[name] = (max(high, low), min(high, low))
+            if kind != "wire":
+                if name in self.widths:
+                    top, bottom = self.widths[name]
+                    for bit in range(bottom, top + 1):
+                        self.ports[f"{name}[{bit}]"] = kind
+                else:
+                    self.ports[name] = kind
+            separator = self.next()
+            if separator == ";":
+                return
+
+    def reference(self):
+        token = self.next()
+        if token == "{":
+            bits = []
+            while True:
+                bits.extend(self.reference())
+                separator = self.next()
+                if separator == "}":
+                    return bits
+        if "'" in token:
+            width, value = token.split("'")
+            digits = bin(int(value[1:], 16 if value[0] == "h" else 2))[2:].zfill(int(width))
+            return ["1'b1" if digit == "1" else "1'b0" for digit in digits]
+        if self.peek() == "[":
+            self.next()
+            bit = self.next()
+            self.next()
+            return [f"{token}[{bit}]"]
+        if token in self.widths:
+            top, bottom = self.widths[token]
+            return [f"{token}[{bit}]" for bit in range(top, bottom - 1, -1)]
+        return [token]
+
+    def instance(self, master):
+        name = self.next()
+        self.next()
+        pins = {}
+        while True:
+            token = self.next()
+            if token == ")":
+                break
+            if token == ",":
+                continue
+            pin = self.next()
+            self.next()
+            pins[pin] = [] if self.peek() == ")" else self.reference()
+            self.next()
+        self.next()
+        self.instances[name] = (master, pins)
+
+
+def register_key(name):
+    """Names a register as the RTL does, without the mapping's suffix."""
+    name = name.lstrip("\\")
+    return name.split("$")[0]
+
+
+class Model:
+    """One netlist with its drivers, loads and simulated words."""
+
+    def __init__(self, netlist, cells):
+        self.netlist = netlist
+        self.cells = cells
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.registers = {}
+        self.gates = {}
+        self.macros = {}
+        for name, (master, pins) in netlist.instances.items():
+            cell = cells.get(master)
+            if cell is None:
+                self.macros[name] = pins
+                continue
+            if cell.next_state:
+                self.registers[register_key(name)] = name
+            if cell.is_gate:
+                self.gates[name] = name
+            for pin, bits in pins.items():
+                if not bits:
+                    continue
+                if pin in cell.outputs:
+                    self.driver[bits[0]] = (name, pin)
+                else:
+                    self.loads[bits[0]].append((name, pin))
+        self.macro_outputs = {}
+        for name, pins in self.macros.items():
+            for pin, bits in pins.items():
+                for index, bit in enumerate(bits):
+                    if pin.endswith("DOUT"):
+                        self.macro_outputs[bit] = (name, pin, len(bits) - 1 - index)
+                    else:
+                        self.loads[bit].append((name, pin))
+
+    def simulate(self, leaf_word, constants):
+        words = {}
+        netlist = self.netlist
+        cells = self.cells
+
+        def value(net):
+            if net in words:
+                return words[net]
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in words:
+                    stack.pop()
+                    continue
+                if current == "1'b1":
+                    words[current] = MASK
+                    stack.pop()
+                    continue
+                if current == "1'b0":
+                    words[current] = 0
+                    stack.pop()
+                    continue
+                if current in netlist.ports and netlist.ports[current] == "input":
+                    words[current] = constants.get(current, leaf_word(("port", current)))
+                    stack.pop()
+                    continue
+                if current in self.macro_outputs:
+                    words[current] = leaf_word(("macro",) + self.macro_outputs[current])
+                    stack.pop()
+                    continue
+                if current not in self.driver:
+                    words[current] = leaf_word(("open", current))
+                    stack.pop()
+                    continue
+                instance, pin = self.driver[current]
+                master, pins = netlist.instances[instance]
+                cell = cells[master]
+                if cell.next_state:
+                    words[current] = leaf_word(("register", register_key(instance)))
+                    stack.pop()
+                    continue
+                if cell.is_gate:
+                    words[current] = leaf_word(("gate", instance))
+                    stack.pop()
+                    continue
+                missing = [pins[input_pin][0] for input_pin in cell.inputs
+                           if pins.get(input_pin) and pins[input_pin][0] not in words]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                scope = {input_pin: words[pins[input_pin][0]] if pins.get(input_pin) else 0
+                         for input_pin in cell.inputs}
+                scope["MASK"] = MASK
+                words[current] = eval(cell.compiled[pin], {}, scope)
+                stack.pop()
+            return words[net]
+
+        self.value = value
+        for net in list(self.driver):
+            value(net)
+        self.words = words
+        return words
+
+    def next_state(self, instance):
+        master, pins = self.netlist.instances[instance]
+        cell = self.cells[master]
+        scope = {pin: self.value(pins[pin][0]) if pins.get(pin) else 0 for pin in cell.inputs}
+        scope["MASK"] = MASK
+        return eval(cell.compiled_next, {}, scope)
+
+
+def prepare(cells):
+    for cell in cells.values():
+        cell.compiled = {}
+        for pin, function in cell.outputs.items():
+            if function and not cell.next_state and not cell.is_gate:
+                try:
+                    cell.compiled[pin] = compile_function(function, cell.inputs)
+                except ValueError:
+                    cell.is_gate = True    # a latch: its output is taken as a free word
+        if cell.next_state:
+            cell.compiled_next = compile_function(cell.next_state, cell.inputs)
+
+
+def compare_points(model):
+    """Register next states, macro inputs, clock gate inputs and output ports, by name."""
+    points = {}
+    for key, instance in model.registers.items():
+        points[("register", key)] = model.next_state(instance)
+        master, pins = model.netlist.instances[instance]
+        if pins.get("RESET_B"):
+            points[("reset", key)] = model.value(pins["RESET_B"][0])
+    for name, pins in model.macros.items():
+        for pin, bits in pins.items():
+            if pin.endswith("DOUT") or pin.endswith("CLK"):
+                continue
+            for index, bit in enumerate(bits):
+                points[("macro", name, pin, len(bits) - 1 - index)] = model.value(bit)
+    for name in model.gates:
+        master, pins = model.netlist.instances[name]
+        for pin in ("GATE", "SCE"):
+            if pins.get(pin):
+                points[("gate", name, pin)] = model.value(pins[pin][0])
+    for port, direction in model.netlist.ports.items():
+        if direction == "output":
+            points[("port", port)] = model.value(port)
+    return points
+
+
+def read_locations(def_path):
+    """Instance origins from a DEF's COMPONENTS, in database units."""
+    locations = {}
+    in_components = False
+    pending = ""
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not in_components:
+                continue
+            pending += line
+            if ";" not in line:
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", pending, re.S)
+            if match:
+                name = match.group(1).replace("\\[", "[").replace("\\]", "]").replace("\\.", ".")
+                locations[name] = (int(match.group(3)), int(match.group(4)))
+            pending = ""
+    return locations
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--released", required=True, help="netlist of the released layout")
+    parser.add_argument("--released-synth", required=True, help="released synthesized netlist")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--def", dest="def_path", required=True, help="released layout's DEF")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--constant", action="append", default=[], help="PORT=0 or PORT=1")
+    parser.add_argument("--inserted", action="append", default=[],
+                        help="output ports that the layout adds or rewires, such as scan_out*")
+    parser.add_argument("--max-fanout", type=int, default=8)
+    parser.add_argument("--prefix", default="eco_r23")
+    parser.add_argument("--patch", required=True, help="lines for the layout script")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    cells = read_liberty(arguments.liberty)
+    prepare(cells)
+    constants = {}
+    for item in arguments.constant:
+        port, level = item.split("=")
+        constants[port] = MASK if level == "1" else 0
+
+    generator = random.Random(arguments.seed)
+    leaves = {}
+
+    def leaf_word(key):
+        if key[0] == "open":
+            raise SystemExit(f"eco_patch: net {key[1]} has no driver")
+        if key not in leaves:
+            leaves[key] = generator.getrandbits(WIDTH)
+        return leaves[key]
+
+    released = Model(Netlist(arguments.released), cells)
+    released_synth = Model(Netlist(arguments.released_synth), cells)
+    new = Model(Netlist(arguments.new), cells)
+    for model in (released, released_synth, new):
+        model.simulate(leaf_word, constants)
+
+    report = []
+    points_new = compare_points(new)
+    points_synth = compare_points(released_synth)
+    points_released = compare_points(released)
+    for points in (points_new, points_synth, points_released):
+        for key in list(points):
+            if key[0] == "port" and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.inserted):
+                del points[key]
+
+    # RTL DIFFERENCE
+    changed_synth = sorted(key for key in points_new if key in points_synth and points_new[key] != points_synth[key])
+    unmatched = sorted(key for key in points_new if key not in points_synth)
+    report.append(f"compare points: {len(points_new)} in the new netlist, {len(unmatched)} without a twin in the released synthesis")
+    report.append(f"changed against the released synthesis: {len(changed_synth)}")
+    for key in changed_synth:
+        report.append("  " + " ".join(str(part) for part in key))
+
+    # LAYOUT DIFFERENCE
+    changed = sorted(key for key in points_new if key in points_released and points_new[key] != points_released[key])
+    missing = sorted(key for key in points_new if key not in points_released and key[0] != "reset")
+    report.append(f"changed against the released layout: {len(changed)}")
+    for key in changed:
+        report.append("  " + " ".join(str(part) for part in key))
+    if missing:
+        report.append(f"compare points missing from the released layout: {len(missing)}")
+        for key in missing[:20]:
+            report.append("  " + " ".join(str(part) for part in key))
+        raise SystemExit("\n".join(report) + "\neco_patch: the layout lacks compare points of the new netlist")
+    if set(changed) != set(changed_synth):
+        raise SystemExit("\n".join(report) + "\neco_patch: the layout differs from the released synthesis elsewhere")
+    if any(key[0] != "register" for key in changed):
+        raise SystemExit("\n".join(report) + "\neco_patch: only register inputs are patched")
+
+    # NETS BY WORD
+    by_word = defaultdict(list)
+    for net, word in released.words.items():
+        if net in released.driver:
+            by_word[word].append(net)
+    locations = read_locations(arguments.def_path)
+
+    def distance(net, target):
+        instance = released.driver[net][0]
+        first = locations.get(instance.lstrip("\\"))
+        second = locations.get(target.lstrip("\\"))
+        if first is None or second is None:
+            return float("inf")
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    def reusable(word, target, extra_loads):
+        candidates = []
+        for net in by_word.get(word, []):
+            instance, pin = released.driver[net]
+            master = released.netlist.instances[instance][0]
+            if cells[master].is_gate or "clk" in net.lower():
+                continue
+            loads = len(released.loads[net]) + extra_loads.get(net, 0)
+            candidates.append((loads >= arguments.max_fanout, distance(net, target), net))
+        return min(candidates)[2] if candidates else None
+
+    # PATCH
+    lines = []
+    added = 0
+    extra_loads = defaultdict(int)
+    reused = set()
+    for key in changed:
+        target = released.registers[key[1]]
+        master, pins = released.netlist.instances[target]
+        new_register = new.registers[key[1]]
+        new_master, new_pins = new.netlist.instances[new_register]
+        new_net = new_pins["D"][0]
+        copies = {}
+
+        def build(net):
+            nonlocal added
+            if net in copies:
+                return copies[net]
+            word = new.words[net]
+            existing = reusable(word, target, extra_loads)
+            if existing is not None:
+                extra_loads[existing] += 1
+                reused.add(existing)
+                copies[net] = existing
+                return existing
+            if net not in new.driver:
+                raise SystemExit(f"eco_patch: no net of the layout carries {net} of the new netlist")
+            instance, output = new.driver[net]
+            gate_master, gate_pins = new.netlist.instances[instance]
+            if cells[gate_master].next_state or cells[gate_master].is_gate:
+                raise SystemExit(f"eco_patch: {net} comes from register {instance}, which the layout lacks")
+            added += 1
+            name = f"{arguments.prefix}_cell_{added}"
+            output_net = f"{arguments.prefix}_net_{added}"
+            copies[net] = output_net
+            connections = [(pin, build(bits[0])) for pin, bits in gate_pins.items() if bits and pin != output]
+            lines.append(f"cell {name} {gate_master} {target.lstrip(chr(92))}")
+            lines.append(f"net {output_net}")
+            lines.append(f"connect {name} {output} {output_net}")
+            for pin, source in connections:
+                lines.append(f"connect {name} {pin} {source.lstrip(chr(92))}")
+            return output_net
+
+        source = build(new_net)
+        lines.append(f"reconnect {target.lstrip(chr(92))} D {source.lstrip(chr(92))}")
+        report.append(f"patched {target} D from {pins['D'][0]} to {source}")
+
+    report.append(f"cells added: {added}")
+    report.append(f"nets reused: {len(reused)}")
+    for net in sorted(reused):
+        report.append(f"  {net} (loads {len(released.loads[net])} + {extra_loads[net]})")
+
+    with open(arguments.patch, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(arguments.report, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+
+
+if __name__ == "__main__":
+    main()
