@@ -10,10 +10,10 @@ include tools/pnr.mk
 include tools/equiv.mk
 include tools/netlist_sim.mk
 
-.PHONY: check test-model function early check-floorplan signoff ir-clock ir-maps skew clean
+.PHONY: check test-model function function-eco early check-floorplan signoff python-modules ir-clock ir-maps skew clean
 
 # CI
-check: test-model function place equiv early check-floorplan
+check: test-model function function-eco place equiv early check-floorplan
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -21,6 +21,10 @@ test-model:
 # Each signoff run gets a folder of its own, since a run empties its folder first.
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# Release 1.1's configuration on the patched copies of the RTL and testbench.
+function-eco: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/bpe_placed.def --out $(SIGNOFF_OUT)/early
@@ -31,12 +35,24 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk --cell-growth 1.07
 
 # SIGN-OFF
-# The whole run on the routed layout, then the project's own checks of what it does not measure.
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/bpe
+# Release 1.0 and its ECO, release 1.1, are each built, run whole and checked by the project's own
+# scripts. SIGNOFF_FLAGS can add --record. The Python modules of the last steps are checked first.
+SIGNOFF_FLAGS ?=
+ECO_CONFIG := signoff/bpe_eco.toml
+
+signoff: python-modules final eco-final
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
 	python3 scripts/check_floorplan.py --def build/flow/bpe_final.def --config flow/config.mk
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_eco
+	$(MAKE) netsim NETSIM_NETLIST=$(ECO_DIR)/flow/bpe_eco.v NETSIM_DIR=$(ECO_DIR)/netsim
+	python3 scripts/check_floorplan.py --def $(ECO_DIR)/flow/bpe_eco.def --config flow/config.mk
+	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_eco
+
+python-modules:
+	python3 -c 'import matplotlib, numpy, pytest' || { echo "python3 lacks matplotlib, numpy or pytest"; exit 1; }
+	$(PNR_PYTHON) -c 'import klayout.db, klayout.lay, numpy' || { echo "$(PNR_PYTHON) lacks the klayout module or numpy"; exit 1; }
 
 # Drop at clock-tree cells, IR maps and clock skew, from the voltages and parasitics of one sign-off run
 SIGNOFF_RUN ?= $(SIGNOFF_OUT)/bpe
@@ -54,4 +70,31 @@ skew:
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/signoff
+	rm -rf build/synth build/flow build/equiv build/signoff build/eco
+
+# RELEASE 1.1
+# The RTL and testbench changes of the ECO are patches on copies of rtl/, tb/ and design.json in
+# build/eco/src, whose paths then point into the copy. Release 1.0's files stay as they are.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC_INPUTS := $(ECO_PATCHES) design.json rtl/files.f $(SYNTH_RTL) $(wildcard tb/*.sv tb/models/*.sv)
+ECO_SRC_STAMP = $(shell python3 scripts/stamp.py $(ECO_DIR)/src.sum $(ECO_SRC_INPUTS))
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_SRC_STAMP)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"tb"|"$(ECO_SRC)/tb"|' $(ECO_SRC)/design.json
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_SOURCES=$(ECO_SRC)/rtl/files.f
+
+include tools/eco.mk
