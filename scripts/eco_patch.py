@@ -444,11 +444,13 @@ def main():
     # NETS BY WORD
     by_word = defaultdict(list)
     for net, word in released.words.items():
-        if net in released.driver:
+        if net in released.driver or released.netlist.ports.get(net) == "input":
             by_word[word].append(net)
     locations = read_locations(arguments.def_path)
 
     def distance(net, target):
+        if net not in released.driver:
+            return float("inf")
         instance = released.driver[net][0]
         first = locations.get(instance.lstrip("\\"))
         second = locations.get(target.lstrip("\\"))
@@ -459,9 +461,11 @@ def main():
     def reusable(word, target, extra_loads):
         candidates = []
         for net in by_word.get(word, []):
-            instance, pin = released.driver[net]
-            master = released.netlist.instances[instance][0]
-            if cells[master].is_gate or "clk" in net.lower():
+            if net in released.driver:
+                master = released.netlist.instances[released.driver[net][0]][0]
+                if cells[master].is_gate:
+                    continue
+            if "clk" in net.lower():
                 continue
             loads = len(released.loads[net]) + extra_loads.get(net, 0)
             candidates.append((loads >= arguments.max_fanout, distance(net, target), net))
