@@ -9,9 +9,9 @@ FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIBERTY = FLOW_HOME / "platforms" / "ihp-sg13g2" / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
 
 
-def run_patch(out, released="released.v"):
+def run_patch(out, released=CASES / "released.v"):
     command = [sys.executable, str(ROOT / "scripts" / "eco_patch.py"),
-               "--released", str(CASES / released), "--released-synth", str(CASES / "released_synth.v"),
+               "--released", str(released), "--released-synth", str(CASES / "released_synth.v"),
                "--new", str(CASES / "new.v"), "--def", str(CASES / "released.def"), "--liberty", str(LIBERTY),
                "--patch", str(out / "patch.txt"), "--report", str(out / "patch.rpt")]
     return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
@@ -32,7 +32,12 @@ def test_changed_register_gets_new_cells(tmp_path):
 
 
 def test_layout_that_differs_elsewhere_fails(tmp_path):
-    result = run_patch(tmp_path, released="released_other_change.v")
+    # the unchanged register's input gate is swapped in the layout's netlist alone
+    text = (CASES / "released.v").read_text()
+    other = text.replace("sg13g2_nand2_1 _11_ (.A(go), .B(hold_in), .Y(_2_));", "sg13g2_and2_1 _11_ (.A(go), .B(hold_in), .X(_2_));")
+    assert other != text
+    (tmp_path / "released.v").write_text(other)
+    result = run_patch(tmp_path, released=tmp_path / "released.v")
     assert result.returncode != 0
     assert "register u_port.held" in result.stderr
     assert "differs from the released synthesis elsewhere" in result.stderr
