@@ -628,13 +628,16 @@ Core reset during BIST
 
 This is the behaviour of release 1.1.
 ``R1`` is the first rising edge of ``clk`` after ``rst_n`` is asserted, and ``R2`` the edge after it.
-The two-stage synchronizer holds the core in reset at both, whatever the length of the pulse, so ``E2`` is ``R2`` or later.
-The table gives the SRAM pins as each macro samples them, at the edge after the one that sets them.
+With ``test_mode`` at 0 the two-stage synchronizer holds the core in reset at both, whatever the length of the pulse, so ``E2`` is ``R2`` or later.
+In test mode the resets come straight from the ports, and a pulse of ``rst_n`` must then cover a rising edge of ``clk``.
+
+Each lane's clock gate passes the clock to its two macros during a reset and while BIST runs, and may stop it after ``E2`` until the sweep or a new BIST starts.
+The table gives the SRAM pins as each macro samples them at the edges of its clock.
 
 .. list-table:: SRAM pins around a core reset during BIST
    :header-rows: 1
 
-   * - Sampled at
+   * - Edge of the macro's clock
      - ``*_MEN``, ``*_BIST_MEN``
      - ``*_BIST_EN``
    * - ``R1``
@@ -642,13 +645,13 @@ The table gives the SRAM pins as each macro samples them, at the edge after the 
      - as BIST drives it
    * - ``R1 + 1``
      - 0
-     - as at ``R1`` if ``*_BIST_MEN`` was 1 at ``R1``, else 0
-   * - ``R1 + 2`` to ``E2 + 1``
+     - as at ``R1`` if the March was running or either port of the macro was accessed at ``R1``, else 0
+   * - from ``R1 + 2`` to the first edge after ``E2``
      - 0
      - 0
 
 Every macro therefore sees ``*_BIST_EN`` fall with an idle cycle on each side, at any point of the March, in the cycles that enter or leave it, and in the settling cycles after the last read.
-Both ports of a histogram macro follow its one BIST interface.
+The fall is held back by one edge whenever an access may still be on its way, so the rule also holds where the reset reaches the registers of one BIST interface an edge apart.
 Release 1.0 clears ``*_BIST_EN`` at ``R1`` together with the accesses, so a macro that is accessed at ``R1`` sees ``*_BIST_EN`` fall right behind the access, which breaks the datasheet's idle-cycle rule.
 
 - ``mbist_done`` and ``mbist_fail`` fall when ``rst_n`` is asserted and are 0 during the reset.
@@ -656,7 +659,7 @@ Release 1.0 clears ``*_BIST_EN`` at ``R1`` together with the accesses, so a macr
 - With ``mbist_en`` high through the reset, BIST starts again from its first element, and ``mbist_done`` rises after ``E2 + 5137`` as in the table above.
   ``mbist_fail`` then reports only the new run.
 - With ``mbist_en`` low after the reset, the clear sweep runs and ``mbist_done`` and ``mbist_fail`` stay 0.
-  A new ``mbist_en`` during the sweep or after it starts BIST as the table above gives for that entry.
+  A new ``mbist_en`` during the sweep starts BIST as the table above gives for that entry, and one after the sweep waits, as after work in progress, until the last clear has left the dispatch register 14 cycles before.
 - Table contents are undefined, as after any BIST, and must be loaded again.
 - The ring side is not affected: frames pass with one ``ring_clk`` of latency, and commands keep entering the command FIFO.
   The refused flag is cleared with the rest of the status.
@@ -704,7 +707,7 @@ Where requests meet
    * - Ring commands during a core reset
      - held, then executed once after it, or refused if ``mbist_en`` is high through the reset
    * - A core reset during BIST
-     - the March stops, every SRAM is idle one cycle each side of the ``*_BIST_EN`` fall, and ``mbist_done`` and ``mbist_fail`` are 0 until a new run ends
+     - the March stops, every SRAM is idle one cycle each side of the ``*_BIST_EN`` fall, and ``mbist_done`` and ``mbist_fail`` fall with the reset and then follow a new run
    * - A fifth ring command while four wait
      - dropped, overflow flag set
    * - ``res_ready`` held low

@@ -451,15 +451,22 @@ def main():
     def distance(net, target):
         if net not in released.driver:
             return float("inf")
-        instance = released.driver[net][0]
+        return distance_between(released.driver[net][0], target)
+
+    def distance_between(instance, target):
         first = locations.get(instance.lstrip("\\"))
         second = locations.get(target.lstrip("\\"))
         if first is None or second is None:
             return float("inf")
         return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
+    added_words = defaultdict(list)    # nets that the patch adds, by word, with the register they serve
+
     def reusable(word, target, extra_loads):
         candidates = []
+        for net, near in added_words.get(word, []):
+            loads = extra_loads.get(net, 0)
+            candidates.append((loads >= arguments.max_fanout, distance_between(near, target), net))
         for net in by_word.get(word, []):
             if net in released.driver:
                 master = released.netlist.instances[released.driver[net][0]][0]
@@ -501,10 +508,15 @@ def main():
             gate_master, gate_pins = new.netlist.instances[instance]
             if cells[gate_master].next_state or cells[gate_master].is_gate:
                 raise SystemExit(f"eco_patch: {net} comes from register {instance}, which the layout lacks")
+            # Buffers are not copied: repair buffers the new loads as the layout needs.
+            if cells[gate_master].outputs.get(output) in ("A",):
+                copies[net] = build(gate_pins["A"][0])
+                return copies[net]
             added += 1
             name = f"{arguments.prefix}_cell_{added}"
             output_net = f"{arguments.prefix}_net_{added}"
             copies[net] = output_net
+            added_words[word].append((output_net, target))
             connections = [(pin, build(bits[0])) for pin, bits in gate_pins.items() if bits and pin != output]
             lines.append(f"cell {name} {gate_master} {target.lstrip(chr(92))}")
             lines.append(f"net {output_net}")
