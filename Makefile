@@ -48,7 +48,7 @@ signoff: python-modules final eco-final
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_eco
 	$(MAKE) netsim NETSIM_NETLIST=$(ECO_DIR)/flow/bpe_eco.v NETSIM_DIR=$(ECO_DIR)/netsim
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/flow/bpe_eco.def --config flow/config.mk
-	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_eco
+	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_eco IR_PICTURES=$(SIGNOFF_OUT)/bpe_eco
 
 python-modules:
 	python3 -c 'import matplotlib, numpy, pytest' || { echo "python3 lacks matplotlib, numpy or pytest"; exit 1; }
@@ -61,8 +61,10 @@ SKEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ir-clock:
 	python3 scripts/ir_clock_cells.py --out $(SIGNOFF_RUN)
 
+IR_PICTURES ?= doc
+
 ir-maps:
-	python3 scripts/ir_map.py --out $(SIGNOFF_RUN)
+	python3 scripts/ir_map.py --out $(SIGNOFF_RUN) --pictures $(IR_PICTURES)
 
 skew:
 	status=0; for corner in $(SKEW_CORNERS); do \

@@ -7,13 +7,16 @@ These notes list what the chip team needs beyond the interface specification.
 Views
 -----
 
-``make views`` builds the layout and writes the hand-off views to ``build/views``, and ``make signoff`` judges the layout.
+``make views-eco`` builds release 1.1 and writes its hand-off views to ``build/views_eco``, and ``make signoff`` judges both releases.
+Release 1.1 is release 1.0's routed block with the ECO that fixes a core reset during BIST (finding R23 of the design review), so its outline, pins, grid, clock tree and every cell of 1.0 are where they were, and its views replace 1.0's one for one.
+``make views`` still writes release 1.0's views to ``build/views``.
+The file names below are those of both folders.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/views``
+     - File in ``build/views_eco`` (1.1) and ``build/views`` (1.0)
    * - GDS
      - ``bpe_final.gds``
    * - DEF
@@ -41,7 +44,7 @@ Beside the layout views, ``make views`` writes:
    :header-rows: 1
 
    * - View
-     - File in ``build/views``
+     - File in ``build/views_eco`` (1.1) and ``build/views`` (1.0)
    * - power-virus stimulus (SAIF of the final netlist)
      - ``bpe_virus.saif``, with the window in ``window.txt``
    * - IR maps, VDD and VSS
@@ -65,7 +68,7 @@ Reading the views back
 A read that fails or warns, an object that a constraint does not match, an unconstrained endpoint, a loaded net without parasitics or an input port with neither an input delay nor a bound fails ``make views``.
 The unused outputs of the histogram SRAMs (128 pins) drive nets without loads, which carry no parasitics, and ``rst_n`` and ``ring_rst_n`` have no input delay because ``set_max_delay`` bounds them.
 The GDS is not read back, since OpenROAD has no GDS reader, and only its header record is checked.
-The report lists each view with what was found, and the logs of the sessions are kept in ``build/views/read_views``.
+The report lists each view with what was found, and the logs of the sessions are kept in ``read_views`` beside it.
 
 Hand-off constraints
 --------------------
@@ -234,6 +237,9 @@ From idle, ``mbist_done`` rises 5,136 cycles after the edge that samples ``mbist
 Work in progress, the clear sweep and a core reset move the start as the table in the interface specification (Memory BIST, BIST run time) gives, and the testbench checks each case to the cycle.
 A tester program that raises ``mbist_en`` from idle can therefore sample ``mbist_done`` and ``mbist_fail`` from cycle 5,137 on.
 The BIST simulation of the final netlist raises ``mbist_en`` as soon as ``hit_ready`` rises after the reset's clear sweep, and sees ``mbist_done`` 5,149 cycles later.
+
+A core reset may be asserted during BIST in release 1.1: every SRAM then sees ``*_BIST_EN`` fall with an idle cycle on each side, and BIST starts again from its first element if ``mbist_en`` stays high (Memory BIST, Core reset during BIST, in the interface specification).
+Release 1.0 breaks the SRAMs' idle-cycle rule in that case, so a tester program for a 1.0 block must not reset the core while ``mbist_en`` is 1.
 
 Scan chains
 ~~~~~~~~~~~

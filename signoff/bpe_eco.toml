@@ -144,3 +144,10 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 220
+
+# PLANTED FAULT
+# The patched testbench's mbist_reset run must fail on release 1.0's BIST pin register.
+[[fault]]
+patch = "tests/faults/r23_unfixed.patch"
+build = "make eco-src"
+fails = "bench:run/test=mbist_reset"
