@@ -3,7 +3,7 @@ Penang-BPE design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
-R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, and R23 from the testbench's SRAM models.
+R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, and R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST.
 
 .. list-table::
    :header-rows: 1
@@ -127,5 +127,25 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
    * - R23
      - A core reset during BIST clears ``*_BIST_EN`` and ``*_BIST_MEN`` at the same edge, so the SRAMs get no idle cycle around the switch that their datasheets ask for.
      - low
-     - Open, no fix under freeze. Table contents are undefined after BIST and are loaded again, and the clear sweep after the reset rewrites every histogram word.
-     - the testbench's SRAM models stop on it; no run resets the core during BIST
+     - Fixed in release 1.1 as an ECO: in reset each BIST interface holds ``*_BIST_EN`` one edge longer while the March runs or an access is on its pins (``eco/rtl.patch``). Release 1.0 keeps the fault.
+     - bench ``test=mbist_reset`` of release 1.1, which fails on release 1.0's RTL; sign-off fault ``r23_unfixed``; run R009
+   * - R24
+     - The first form of the R23 fix held ``*_BIST_EN`` only behind an access already on the pins. A reset that reaches ``pin_en`` at ``R1`` and ``pin_write`` one edge later lets the next access in while ``*_BIST_EN`` falls: 48 pin errors at five points of the March in a simulation with 0.5 ns of reset skew.
+     - low
+     - ``*_BIST_EN`` is also held while the sequencer's broadcast enable is high, so the fall waits for both registers.
+     - review simulation of resets at every BIST cycle with skew in both directions; run R009
+   * - R25
+     - The first specification of R23's fix gave pins at edges at which the macros' gated clock does not run, and said that ``mbist_done`` and ``mbist_fail`` stay 0 until a new run ends, while ``mbist_fail`` rises at the new run's first miscompare.
+     - low
+     - The specification counts edges of the macro's clock, says that the lane clock may stop after ``E2``, and that both flags follow the new run.
+     - bench ``test=mbist_reset``
+   * - R26
+     - With ``test_mode`` at 1 a pulse of ``rst_n`` that covers no edge of ``clk`` resets the sequencer's state but not its synchronously cleared outputs, whose clock gate then closes, so the tables are written on with ``*_BIST_EN`` high (also in release 1.0).
+     - low
+     - No fix: test mode takes the resets from the ports for scan, and functional use holds ``test_mode`` at 0. The specification states that a reset in test mode must cover a rising edge of ``clk``.
+     - none; reasoned and simulated in the review only
+   * - R27
+     - The lane's assertion that every clear and drain writes nine edges after L0 fired after a core reset within those nine edges, because ``$past`` reached back across the reset (also in release 1.0).
+     - low
+     - The assertion in the patched RTL requires the reset high at each of the eight edges before. Assertions do not reach the netlist.
+     - bench ``test=mbist_reset``; review simulation

@@ -645,7 +645,7 @@ The table gives the SRAM pins as each macro samples them at the edges of its clo
      - as BIST drives it
    * - ``R1 + 1``
      - 0
-     - as at ``R1`` if the March was running or either port of the macro was accessed at ``R1``, else 0
+     - as at ``R1`` if the sequencer was driving BIST (from raising ``*_BIST_EN`` through the settling cycles) or either port of the macro was accessed at ``R1``, else 0
    * - from ``R1 + 2`` to the first edge after ``E2``
      - 0
      - 0
