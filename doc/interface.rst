@@ -548,7 +548,7 @@ Resets
 ``E1`` is the first rising edge of a clock at which its reset is sampled high, and the domain leaves reset after ``E2``.
 Registers that drive SRAM inputs have no asynchronous reset.
 They clear at the next clock edge, so a reset asserted between edges changes no SRAM pin inside an access.
-The one exception is ``*_BIST_EN``, which falls one edge later behind a BIST access (see Core reset during BIST).
+The one exception is ``*_BIST_EN``, which falls one edge later when a reset meets BIST (see Core reset during BIST).
 
 Core reset (``rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
