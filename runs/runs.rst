@@ -79,3 +79,21 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 752,727
      - ``r007_release.rst``
+   * - R008
+     - release 1.1 ECO, first form of the fix, with release 1.0's testbench: patch, layout, whole sign-off
+     - +1.129 (slow), +3.291 (fast)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 753,323
+     - ``r008_first_eco.rst``
+   * - R009
+     - clean checkout: releases 1.0 and 1.1 to GDS, both whole sign-off runs (PASS), views of 1.1, release of 1.1
+     - +1.129 (slow), +3.291 (fast)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 753,335 (1.1)
+     - ``r009_release_1_1.rst``

@@ -15,3 +15,19 @@ bpe,setup_slack_ns,1.12935
 bpe,synth_cells,32115
 bpe,timed_endpoints,54285
 bpe,wire_length_um,2.55582e+06
+bpe_eco,bench_track_cycles,1088
+bpe_eco,bench_virus_end_ns,90653
+bpe_eco,bench_virus_start_ns,27037
+bpe_eco,cell_area_um2,753335
+bpe_eco,core_area_um2,3.56308e+06
+bpe_eco,die_area_um2,3.6452e+06
+bpe_eco,excepted_endpoints,4018
+bpe_eco,exceptions,15
+bpe_eco,hold_slack_ns,0.077792
+bpe_eco,max_delays_ns,48.316
+bpe_eco,period_ns,8.316
+bpe_eco,power_mw,93.113
+bpe_eco,setup_slack_ns,1.12929
+bpe_eco,synth_cells,32224
+bpe_eco,timed_endpoints,54285
+bpe_eco,wire_length_um,2.56675e+06

@@ -8,7 +8,46 @@ The block is one flat level with 16 SRAMs (a 512x32 table and a 256x16 histogram
 ![Routed layout by unit](doc/layout.png)
 
 The picture shows the routed block by unit, with the macros labelled by lane; `doc/layout_grid.png` shows the supply grid over it.
-Both come from run R007.
+Both come from run R007 (release 1.0).
+Release 1.1 adds 71 cells to that layout and moves none, so it looks the same at this scale; `doc/eco_region.png` (run R009) shows the patched cells beside lane 5's BIST pin registers.
+
+## Release 1.1
+
+Release 1.1 is commit 74c10d1, judged by run R009 from a clean checkout (`runs/r009_release_1_1.rst`).
+It fixes review finding R23: a core reset during memory BIST cleared each SRAM's `*_BIST_EN` at the same edge as its accesses, against the datasheets' rule of an idle cycle on each side of that change.
+In reset each BIST interface now holds `*_BIST_EN` one edge longer while BIST runs or an access is on its pins (`eco/rtl.patch`, specified in `doc/interface.rst` under Memory BIST, Core reset during BIST).
+The fix is an ECO on release 1.0's routed database: the RTL, constraints, scripts and sign-off configuration of 1.0 are unchanged, and `make signoff` rebuilds and signs off both releases.
+
+- The patched RTL is synthesized with 1.0's script, and `scripts/eco_patch.py` finds the difference: the input functions of 16 registers (`pin_en` of both BIST interfaces in every lane).
+- 47 cells copied from the new synthesis implement them on nets that the layout already has, and repair adds 24 buffers for their long loads. Every cell of 1.0 stays in place, and ports, pins, outline and clock tree are unchanged (`[frozen]` in `signoff/bpe_eco.toml`).
+- The testbench of 1.1 (`eco/tb.patch`) adds `mbist_reset`, which resets the core at 14 points of BIST and fails on 1.0's RTL, and a BIST run with a stuck histogram cell.
+
+`make signoff` gave `SIGNOFF PASS bpe: 29 passed` for release 1.0, with R007's figures, and `SIGNOFF PASS bpe_eco: 31 passed` for release 1.1, and `signoff run signoff/bpe_eco.toml --release` gave `SIGNOFF PASS bpe_eco: 32 passed; not applicable: rebuilt, levels`, with `record` holding every figure to the one that the run wrote.
+Release 1.1 is therefore signed off at every target of release 1.0, and our own scripts passed on both: scan chains, four-state and BIST netlist simulations, floorplan check, drop at clock-tree cells and skew.
+The figures of release 1.1 against release 1.0 (both from R009):
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| setup, func and mbist, slow / fast | +1.129 / +3.291 ns | +1.129 / +3.291 ns |
+| setup, shift, slow | +15.76 ns | +15.76 ns |
+| hold, every mode, slow / fast | +0.231 / +0.078 ns | +0.231 / +0.078 ns |
+| static IR drop, worst rail, at the virus's power | 0.52% (93.1 mW) | 0.52% (93.1 mW) |
+| IR drop at clock-tree cells, own script | 0.52% | 0.52% |
+| clock skew, clk, slow, own script | 0.287 ns | 0.281 ns |
+| cells placed, standard-cell area | 40,241, 752,727 um2 | 40,312, 753,335 um2 |
+| ECO: cells added (goal at most 120) | | 71: 47 of the patch, 24 repair buffers |
+| ECO: cells removed, moved, resized (goal 0) | | 0, 0, 0 |
+| ECO: nets rerouted (goal at most 220) | | 144 |
+| DRC and LVS | clean | clean |
+| testbench mutants, all / control | 27 of 30 / 16 of 20 | 27 of 30 / 17 of 20 |
+
+Closed by release 1.1: R23, and R24 to R27 from the review of its fix (`doc/design_review.rst`).
+Open at release 1.1:
+
+- Release 1.0's blocks keep R23: a tester program must not reset a 1.0 core while `mbist_en` is 1 (`doc/integration.rst`).
+- The SRAM models plant only cells stuck at 1, so mutant 17 (an inverted BIST read clock) survives (`tb/README.rst`); the runs of 1.1 were not tried with the kit's own SRAM models.
+- A reset that reaches one BIST interface's registers an edge apart was simulated only in the review (R24), since no port can cause it.
+- As at 1.0, no `[[rebuilt]]` entry compares the hand-off views with committed copies.
 
 ## Release 1.0
 
@@ -45,7 +84,7 @@ Figures rest on the kit's SRAM Liberty views, whose fast view is characterized a
 
 Open at release 1.0, and written down where they belong:
 
-- A core reset during BIST breaks the SRAMs' idle rule around the BIST switch (R23 in `doc/design_review.rst`); no run resets the core during BIST.
+- A core reset during BIST breaks the SRAMs' idle rule around the BIST switch (R23 in `doc/design_review.rst`); no run of 1.0's testbench resets the core during BIST. Release 1.1 fixes it.
 - The hand-off LEF and Liberty views are built and read back by `make views`, but no `[[rebuilt]]` entry of sign-off compares them with committed copies, since none are committed.
 - The testbench's SRAM models are written from the kit's datasheets, and every run was also seen to pass once with the kit's own models (`tb/README.rst`); CI uses ours only.
 
@@ -60,11 +99,13 @@ The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, release 1.1's sources and testbench (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
-| `make signoff RUN=name` | the layout to GDS through the ECO stage, the whole sign-off run, the netlist simulations, the floorplan check, the drop at clock-tree cells, the IR maps and the skew; `RUN` names the run in the pictures |
+| `make signoff RUN=name` | for release 1.0 and then for release 1.1: the layout to GDS, the whole sign-off run (`SIGNOFF_FLAGS=--record` records it), the netlist simulations, the floorplan check, the drop at clock-tree cells, the IR maps and the skew; `RUN` names the run in the pictures. It first checks the Python modules that its last steps need |
+| `make eco-src`, `eco-synth`, `eco-layout`, `eco-final` | release 1.1: the patched copies of RTL and testbench in `build/eco/src`, their synthesis, the patch placed and routed into release 1.0's final database, and the flow's final steps on it (`tools/eco.mk`) |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make views` | the hand-off in `build/views`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
+| `make views-eco` | release 1.1's hand-off in `build/views_eco`, as `make views` builds 1.0's |
+| `make views` | release 1.0's hand-off in `build/views`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
 
 The tools behind each step, their versions and their settings are in `tools/README.rst`.
 The build needs the machine's sign-off command (`signoff`), the synthesis, place-and-route, simulation and equivalence tools named there, OpenROAD-flow-scripts with its `ihp-sg13g2` platform, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, and Python 3 with pytest and matplotlib, and KLayout's Python module (`$PYTHON_EXE`) for the pictures.
@@ -78,12 +119,13 @@ Build results go to `build/`, which may be a link to a folder elsewhere.
 | `doc/interface.rst` | the interface specification: ports, words, arithmetic, timing, resets, BIST, ring |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for chip integration |
-| `rtl/` | the RTL, one module per file (`rtl/files.f`) |
+| `rtl/` | the RTL of release 1.0, one module per file (`rtl/files.f`), locked |
+| `eco/` | release 1.1's changes to the RTL and the testbench, as patches that `make eco-src` applies to copies |
 | `tb/` | the self-checking testbench of the top level and its SRAM models (`tb/README.rst`) |
 | `model/` | the Python reference model and the generator of the testbench's replay case |
-| `tests/` | model tests, the floorplan check's tests, netlist simulations and the cases they read |
+| `tests/` | model tests, the floorplan check's and the ECO patch script's tests, netlist simulations, the cases they read, and the fault that release 1.1's sign-off plants (`tests/faults`) |
 | `constraints/` | constraints for the modes func, mbist and shift |
-| `flow/` | flow settings, floorplan, pin, grid, scan, clock tree, routing, ECO, picture and hand-off scripts |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `flow/` | flow settings, floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, picture and hand-off scripts |
+| `signoff/` | the sign-off configurations of release 1.0 (`bpe.toml`) and 1.1 (`bpe_eco.toml`) and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | make includes, scripts and notes for the synthesis, place-and-route, simulation and equivalence tools |
