@@ -93,7 +93,7 @@ Open at release 1.0, and written down where they belong:
 The RTL is frozen at commit 5b07203 (the one-bit divider).
 A change to `rtl/` now needs a reason from a report, a review or a failing test.
 Since the freeze it has changed once, for review findings R20 and R21 (`doc/design_review.rst`): the macro wrappers' assertions are disabled in reset, and each reset tree starts at a kit multiplexer.
-Release 1.0's RTL is now locked, and release 1.1 changes it only through `eco/rtl.patch`, applied to a copy (the BIST pin register, and a testbench-only assertion of the lane).
+Release 1.0's RTL is now locked, and release 1.1 changes it only through `eco/rtl.patch`, applied to a copy (the BIST pin register, and an assertion of the lane, which no netlist holds).
 The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 um (core 2071.68 x 1719.90 um), which gives 52% utilization at 1.2:1 for its 750,931 um2 of standard cells and 1,097,924 um2 of SRAMs.
 
 ## Using the repository
