@@ -35,6 +35,13 @@ MACRO_ROWS = {(HISTOGRAM, True): ("N", 0), (TABLE, True): ("FS", 1),
               (TABLE, False): ("N", 2), (HISTOGRAM, False): ("FS", 3)}
 LANE_PATTERN = re.compile(r"lane\w*?[\[_]?(\d+)")
 
+# SPARE CELLS
+REGISTER_PATTERN = re.compile(r"sg13g2_s?dfr")
+BUFFER_PATTERN = re.compile(r"sg13g2_buf_\d+$")
+LANES = 8
+# Release 1.1 took about three repair buffers a lane besides the cells of its patch.
+R23_BUFFERS = 3
+
 
 def default_lefs():
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -169,10 +176,11 @@ def parse_section(design, section, body):
 def read_settings(path):
     settings = {}
     with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = config.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -342,7 +350,7 @@ def check_layers(check, design, settings):
                  f"the layout has shapes on {CHIP_LAYER}, which belongs to the chip")
 
 
-def check_scan(check, design, masters, settings):
+def check_scan(check, design, masters, settings, spare_prefix=None):
     for hook in ("POST_FLOORPLAN_TCL", "POST_GLOBAL_PLACE_TCL"):
         check.expect(bool(settings.get(hook)), f"{hook} set", f"{hook} is not set, so scan is left out")
     flops = [name for name, (master, _) in design["components"].items() if re.search(r"_s?df", master)]
@@ -428,9 +436,258 @@ def check_scan(check, design, masters, settings):
                      f"chain {chain}: {length} flops on {want}",
                      f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}] over "
                      f"{want} flops alone (walked {length}, clocks {sorted(map(str, clocks))})")
-    scan_flops = len(flops) - len(plain)
-    check.expect(len(visited) == scan_flops, "every scan flop in a chain",
-                 f"{scan_flops - len(visited)} of {scan_flops} scan flops are in no chain")
+    if not spare_prefix:
+        scan_flops = len(flops) - len(plain)
+        check.expect(len(visited) == scan_flops, "every scan flop in a chain",
+                     f"{scan_flops - len(visited)} of {scan_flops} scan flops are in no chain")
+        return
+
+    # Spares off the chains
+    spares = {name for name in flops if name.startswith(spare_prefix)}
+    scan_flops = set(flops) - set(plain) - spares
+    loose = sorted(scan_flops - visited)
+    stitched = sorted(spares & visited)
+    check.expect(not loose, f"every scan flop in a chain, {len(spares)} spare flops ({spare_prefix}*) not stitched",
+                 f"{len(loose)} of {len(scan_flops)} scan flops are in no chain, such as {', '.join(loose[:3])}")
+    check.expect(not stitched, "no spare flop in a chain",
+                 f"{len(stitched)} spare flops are stitched into a chain, such as {', '.join(stitched[:3])}")
+
+
+def centre_of(design, masters, name):
+    """Centre of a placed cell in um."""
+    master, place = design["components"][name]
+    width, height = masters[master]["size"]
+    if place[2] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return place[0] / design["dbu"] + width / 2, place[1] / design["dbu"] + height / 2
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def read_mix(settings):
+    mix = {}
+    for item in settings["SPARE_MIX"].split():
+        master, count = item.split(":")
+        mix[master] = int(count)
+    return mix
+
+
+def spare_clusters(design, prefix):
+    """Spares and tie cells of each cluster, and the cells of the prefix that fit neither name."""
+    pattern = re.compile(re.escape(prefix) + r"(c\d+)_(tie)?\d+$")
+    clusters = collections.defaultdict(lambda: {"spares": [], "ties": []})
+    strays = []
+    for name in design["components"]:
+        if not name.startswith(prefix):
+            continue
+        match = pattern.match(name)
+        if match:
+            clusters[prefix + match.group(1)]["ties" if match.group(2) else "spares"].append(name)
+        else:
+            strays.append(name)
+    return clusters, strays
+
+
+def check_spare_cells(check, design, masters, settings, clusters, strays):
+    prefix = settings["SPARE_PREFIX"]
+    mix = read_mix(settings)
+    spares = [name for cluster in clusters.values() for name in cluster["spares"]]
+    ties = [name for cluster in clusters.values() for name in cluster["ties"]]
+    check.expect(spares, f"{len(clusters)} spare clusters, {len(spares)} spares, {len(ties)} tie cells",
+                 f"the DEF holds no spares named {prefix}cNN_MMM")
+    check.expect(not strays, f"every {prefix}* cell named as a spare or a tie cell",
+                 f"{len(strays)} cells named {prefix}* are neither {prefix}cNN_MMM nor {prefix}cNN_tieK, "
+                 f"such as {', '.join(sorted(strays)[:3])}")
+    unplaced = sorted(name for name in spares + ties if design["components"][name][1] is None)
+    check.expect(not unplaced, "every spare and tie cell placed",
+                 f"{len(unplaced)} spare or tie cells are not placed, such as {', '.join(unplaced[:3])}")
+    tie_cell = settings["SPARE_TIE_CELL"]
+    wrong = sorted(name for name in ties if design["components"][name][0] != tie_cell)
+    check.expect(not wrong, f"every tie cell a {tie_cell}",
+                 f"{len(wrong)} tie cells are no {tie_cell}, such as {', '.join(wrong[:3])}")
+
+    # Full mix in every cluster
+    for cluster, cells in sorted(clusters.items()):
+        counts = collections.Counter(design["components"][name][0] for name in cells["spares"])
+        short = {master: count - counts[master] for master, count in mix.items() if counts[master] < count}
+        mixes = min(counts[master] // count for master, count in mix.items())
+        check.expect(not short, f"{cluster}: {mixes} full mix{'es' if mixes > 1 else ''}",
+                     f"{cluster} lacks {', '.join(f'{count} {master}' for master, count in sorted(short.items()))} "
+                     f"for a full mix")
+
+    # Tied inputs and open outputs
+    if not check.expect(design["nets"], "nets present", "the DEF has no nets, so the spare ties cannot be read"):
+        return
+    net_of = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            net_of[term] = net
+    tie_pin = settings["SPARE_TIE_PIN"]
+    tie_nets = {net_of[(name, tie_pin)]: name for name in ties if (name, tie_pin) in net_of}
+    spare_names = set(spares)
+    untied, driving = [], []
+    for name in sorted(spares):
+        for pin, figures in sorted(masters[design["components"][name][0]]["pins"].items()):
+            if not figures["signal"]:
+                continue
+            net = net_of.get((name, pin))
+            if figures["direction"] == "INPUT" and net not in tie_nets:
+                untied.append(f"{name}/{pin} on {net or 'no net'}")
+            elif figures["direction"] != "INPUT" and net and len(design["nets"][net]) > 1:
+                driving.append(f"{name}/{pin} on {net}")
+    check.expect(not untied, f"every spare input tied to a {tie_cell} of the spares",
+                 f"{len(untied)} spare inputs are not tied to a {tie_cell} of the spares, such as "
+                 f"{', '.join(untied[:3])}")
+    check.expect(not driving, "every spare output open",
+                 f"{len(driving)} spare outputs drive a net, such as {', '.join(driving[:3])}")
+
+    # Tie fanout
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    loads = {net: [term for term in design["nets"][net] if term != (tie, tie_pin)] for net, tie in tie_nets.items()}
+    crowded = sorted(f"{net} ({len(terms)})" for net, terms in loads.items() if len(terms) > fanout)
+    check.expect(not crowded, f"no tie net has more than {fanout} loads",
+                 f"{len(crowded)} tie nets have more than {fanout} loads, such as {', '.join(crowded[:3])}")
+    foreign = sorted(f"{component}/{pin}" for terms in loads.values() for component, pin in terms
+                     if component not in spare_names)
+    check.expect(not foreign, "tie nets tie spares alone",
+                 f"{len(foreign)} loads of the tie nets are no spare inputs, such as {', '.join(foreign[:3])}")
+
+
+def mix_reach(point, cells, mix):
+    """Smallest distance from a point within which a cluster holds the full mix."""
+    farthest = 0.0
+    for master, count in mix.items():
+        distances = sorted(distance(point, centre) for centre in cells.get(master, ()))
+        if len(distances) < count:
+            return float("inf")
+        farthest = max(farthest, distances[count - 1])
+    return farthest
+
+
+def check_spare_reach(check, design, masters, settings, clusters):
+    prefix = settings["SPARE_PREFIX"]
+    mix = read_mix(settings)
+    reach = float(settings["SPARE_REACH_UM"])
+
+    # Cluster boxes
+    placed = []
+    for cells in clusters.values():
+        by_master = collections.defaultdict(list)
+        for name in cells["spares"]:
+            if design["components"][name][1]:
+                by_master[design["components"][name][0]].append(centre_of(design, masters, name))
+        centres = [centre for group in by_master.values() for centre in group]
+        if centres:
+            box = (min(x for x, _ in centres), min(y for _, y in centres),
+                   max(x for x, _ in centres), max(y for _, y in centres))
+            placed.append((box, by_master))
+    registers = sorted(name for name, (master, place) in design["components"].items()
+                       if place and REGISTER_PATTERN.match(master) and not name.startswith(prefix))
+    if not check.expect(registers and placed, f"{len(registers)} registers and {len(placed)} placed clusters",
+                        "the DEF has no registers or no placed spares"):
+        return
+
+    # Clusters are tried nearest box first, until no box is nearer than the best mix found.
+    worst, worst_name, beyond = 0.0, None, []
+    for name in registers:
+        point = centre_of(design, masters, name)
+        gaps = sorted((max(box[0] - point[0], 0, point[0] - box[2]) + max(box[1] - point[1], 0, point[1] - box[3]),
+                       index) for index, (box, _) in enumerate(placed))
+        best = float("inf")
+        for gap, index in gaps:
+            if gap >= best:
+                break
+            best = min(best, mix_reach(point, placed[index][1], mix))
+        if best > reach:
+            beyond.append(name)
+        if best > worst or worst_name is None:
+            worst, worst_name = best, name
+    check.expect(not beyond, f"worst register {worst:.1f} um from a full spare mix ({worst_name}), "
+                             f"reach {reach:g} um",
+                 f"{len(beyond)} registers have no full spare mix within {reach:g} um, the worst "
+                 f"{worst_name} at {worst:.1f} um, such as {', '.join(beyond[:3])}")
+
+
+def read_patch(path):
+    """Cells of a patch and the register each serves: lines 'cell NAME MASTER NEAR'."""
+    cells = []
+    with open(path) as patch:
+        for line in patch:
+            words = line.split()
+            if len(words) == 4 and words[0] == "cell":
+                cells.append((words[1], words[2], words[3]))
+    return cells
+
+
+def unassigned(demands):
+    """Demands left without a supply of their own; each demand lists the supplies it may take."""
+    owner = {}
+
+    def take(demand, seen):
+        for supply in demands[demand][1]:
+            if supply in seen:
+                continue
+            seen.add(supply)
+            if supply not in owner or take(owner[supply], seen):
+                owner[supply] = demand
+                return True
+        return False
+
+    return [demands[demand][0] for demand in range(len(demands)) if not take(demand, set())]
+
+
+def check_r23_cover(check, design, masters, settings, clusters, patch_path):
+    mix = read_mix(settings)
+    reach = float(settings["SPARE_REACH_UM"])
+    patch = read_patch(patch_path)
+    if not check.expect(patch, f"{len(patch)} cells in {patch_path}", f"{patch_path} names no cells"):
+        return
+    plain_names = {name.replace("\\", ""): name for name in design["components"]}
+    spares = {name: centre_of(design, masters, name) for cells in clusters.values() for name in cells["spares"]
+              if design["components"][name][1] and design["components"][name][0] in mix}
+
+    def kind(master):
+        return "buffer" if BUFFER_PATTERN.match(master) else master
+
+    # Each cell of the patch takes a spare of its master within reach of the register that it serves;
+    # the extra buffers may lie near either register of the lane.
+    demands = []
+    for lane in range(LANES):
+        cells = [(master, near) for _, master, near in patch if lane_of(near) == lane]
+        registers = sorted({near for _, near in cells})
+        missing = [near for near in registers if near not in plain_names]
+        absent = f"the patch names no cell for lane {lane}" if not cells else \
+            f"lane {lane}: patched registers {', '.join(missing)} are not in the DEF"
+        if not check.expect(cells and not missing, f"lane {lane}: {len(cells)} patch cells, {len(registers)} registers",
+                            absent):
+            continue
+        within = {}
+        for near in registers:
+            point = centre_of(design, masters, plain_names[near])
+            within[near] = [name for name, centre in spares.items() if distance(centre, point) <= reach]
+        anywhere = sorted(set().union(*within.values()))
+        lane_demands = [(f"{master} for {near}", [name for name in within[near]
+                                                  if kind(design["components"][name][0]) == kind(master)])
+                        for master, near in cells]
+        lane_demands += [("buffer", [name for name in anywhere
+                                     if kind(design["components"][name][0]) == "buffer"])] * R23_BUFFERS
+        demands += lane_demands
+
+        # Need and have by master
+        need = collections.Counter(kind(master) for master, _ in cells)
+        need["buffer"] += R23_BUFFERS
+        have = collections.Counter(kind(design["components"][name][0]) for name in anywhere)
+        figures = ", ".join(f"{master} {need[master]}/{have[master]}" for master in sorted(need))
+        left = unassigned(lane_demands)
+        check.expect(not left, f"lane {lane} R23 cover within {reach:g} um, need/have: {figures}",
+                     f"lane {lane} is short of R23 cover within {reach:g} um: no spare for "
+                     f"{', '.join(left)} (need/have: {figures})")
+    left = unassigned(demands)
+    check.expect(not left, f"R23 cover on all lanes at once: {len(demands)} cells on distinct spares",
+                 f"R23 on all lanes at once finds no distinct spare for {len(left)} of {len(demands)} cells, "
+                 f"such as {', '.join(left[:3])}")
 
 
 def main():
@@ -440,10 +697,14 @@ def main():
     parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology, cell and macro LEF")
     parser.add_argument("--cell-growth", type=float, default=1.0,
                         help="factor on the standard-cell area for what the later stages add")
+    parser.add_argument("--spares", help="spare-cell settings; checks the spares and their reach")
+    parser.add_argument("--r23-patch", help="release 1.1's patch; checks that the spares could make it again")
     parser.add_argument("-v", "--verbose", action="store_true", help="print what passed too")
     args = parser.parse_args()
+    if args.r23_patch and not args.spares:
+        parser.error("--r23-patch needs --spares")
 
-    for path in [args.def_file, args.config] + args.lef:
+    for path in [args.def_file, args.config] + args.lef + [path for path in (args.spares, args.r23_patch) if path]:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: FAIL, cannot read {path}")
     masters, sites = read_lefs(args.lef)
@@ -458,7 +719,16 @@ def main():
     check_macros(check, design, masters, core)
     check_pins(check, design)
     check_layers(check, design, settings)
-    check_scan(check, design, masters, settings)
+    if not args.spares:
+        check_scan(check, design, masters, settings)
+    else:
+        spare_settings = read_settings(args.spares)
+        check_scan(check, design, masters, settings, spare_settings["SPARE_PREFIX"])
+        clusters, strays = spare_clusters(design, spare_settings["SPARE_PREFIX"])
+        check_spare_cells(check, design, masters, spare_settings, clusters, strays)
+        check_spare_reach(check, design, masters, spare_settings, clusters)
+        if args.r23_patch:
+            check_r23_cover(check, design, masters, spare_settings, clusters, args.r23_patch)
 
     if args.verbose:
         for line in check.passes:

@@ -170,6 +170,7 @@ def main():
     parser.add_argument("--instance", default="dut", help="instance of the netlist in the testbench")
     parser.add_argument("--report", required=True)
     parser.add_argument("--include", required=True)
+    parser.add_argument("--spare-prefix", help="name prefix of spare flops, which stay off the chains")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -190,20 +191,28 @@ def main():
             records.append(record)
             faults.extend(chain_faults)
 
-    # Full scan: every flip-flop is a scan flop on exactly one chain.
+    # Full scan: every flip-flop but the spares is a scan flop on exactly one chain.
     chained = {flop.name for record in records for flop in record["flops"]}
     flops = [instance for instance in netlist.instances
              if instance.cell in cells and cells[instance.cell].sequential and not cells[instance.cell].clock_gate]
+    spares = []
+    if arguments.spare_prefix:
+        spares = [flop for flop in flops if flop.name.lstrip("\\").startswith(arguments.spare_prefix)]
+        flops = [flop for flop in flops if not flop.name.lstrip("\\").startswith(arguments.spare_prefix)]
     plain = [flop for flop in flops if not scan_flop(flop, cells)]
     loose = [flop for flop in flops if scan_flop(flop, cells) and flop.name not in chained]
+    stitched = [flop for flop in spares if flop.name in chained]
     if plain:
         faults.append(f"{len(plain)} flip-flops have no scan input, first {plain[0].name} ({plain[0].cell})")
     if loose:
         faults.append(f"{len(loose)} scan flops are on no chain, first {loose[0].name}")
+    if stitched:
+        faults.append(f"{len(stitched)} spare flops are on a chain, first {stitched[0].name}")
 
     report = {
         "netlist": str(Path(arguments.netlist).resolve()),
         "flops": len(flops),
+        "spare_flops": len(spares),
         "chains": [{"chain": record["chain"], "clock": record["clock"], "length": len(record["flops"]),
                     "inversions": int(sum(record["inversions"])),
                     "first": record["flops"][0].name if record["flops"] else None,
@@ -222,6 +231,8 @@ def main():
         print(f"SCAN CHAINS FAIL ({len(faults)} faults)")
         sys.exit(1)
     write_include(arguments.include, records, arguments.instance)
+    if arguments.spare_prefix:
+        print(f"spare flops: {len(spares)} named {arguments.spare_prefix}*, not stitched")
     print(f"SCAN CHAINS PASS: {len(records)} chains, {len(chained)} of {len(flops)} flip-flops")
 
 

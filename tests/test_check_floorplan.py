@@ -42,3 +42,77 @@ def test_unreadable_input_fails():
     result = run_check("--def", CASES / "missing.def", "--config", CASES / "bad_config.mk")
     assert result.returncode != 0
     assert "cannot read" in result.stderr
+
+
+def run_spares(design, patch):
+    return run_check("--def", CASES / design, "--config", CASES / "bad_config.mk", "--spares", CASES / "spare.mk",
+                     "--r23-patch", CASES / patch, "-v")
+
+
+def lines_of(result, kind):
+    return [line[len(kind):] for line in result.stdout.splitlines() if line.startswith(kind)]
+
+
+def test_good_spares_pass_every_spare_check():
+    result = run_spares("spare_good.def", "r23_patch.txt")
+    passes = lines_of(result, "pass: ")
+    expected = [
+        "every scan flop in a chain, 8 spare flops (spare_*) not stitched",
+        "2 spare clusters, 48 spares, 12 tie cells",
+        "spare_c00: 4 full mixes",
+        "every spare input tied to a sg13g2_tielo of the spares",
+        "every spare output open",
+        "no tie net has more than 8 loads",
+        "worst register 40.2 um from a full spare mix",
+        "lane 7 R23 cover within 100 um, need/have: buffer 3/12, sg13g2_nand2_1 2/8",
+        "R23 cover on all lanes at once: 40 cells on distinct spares",
+    ]
+    for text in expected:
+        assert any(text in line for line in passes), f"no pass names '{text}':\n{result.stdout}"
+
+    # The small design fails the floorplan targets, but no scan or spare check.
+    words = ("spare", "R23", "register", "chain", "scan flop", "tie")
+    assert not [line for line in lines_of(result, "miss: ") if any(word in line for word in words)], result.stdout
+
+
+def test_spare_flops_fail_the_scan_check_without_spares():
+    result = run_check("--def", CASES / "spare_good.def", "--config", CASES / "bad_config.mk")
+    assert "8 of 24 scan flops are in no chain" in result.stdout, result.stdout
+
+
+def test_bad_spares_fail():
+    result = run_spares("spare_bad.def", "r23_patch.txt")
+    assert result.returncode == 1, result.stdout + result.stderr
+    misses = lines_of(result, "miss: ")
+    expected = [
+        "1 of 18 scan flops are in no chain, such as u_core.loose_q",
+        "1 spare flops are stitched into a chain, such as spare_c01_011",
+        "spare_spare_buf",
+        "spare_c02 lacks 3 sg13g2_buf_2, 1 sg13g2_nand2_1, 1 sg13g2_sdfrbpq_1 for a full mix",
+        "2 spare inputs are not tied to a sg13g2_tielo of the spares, such as spare_c00_005/CLK on clk",
+        "spare outputs drive a net, such as spare_c01_011/Q",
+        "tie nets have more than 8 loads, such as spare_c00_tie1_l_lo (9)",
+        "loads of the tie nets are no spare inputs, such as u_core.loose_q/RESET_B",
+        "1 registers have no full spare mix within 100 um, the worst u_core.far_q at 311.4 um",
+    ]
+    for text in expected:
+        assert any(text in line for line in misses), f"no miss names '{text}':\n{result.stdout}"
+    assert not any("R23" in line for line in misses), result.stdout
+    assert "every scan flop in a chain" not in result.stdout
+
+
+def test_lane_short_of_r23_cover_fails():
+    result = run_spares("spare_good.def", "r23_short.txt")
+    assert result.returncode == 1
+    misses = lines_of(result, "miss: ")
+    assert any(line.startswith("lane 6 is short of R23 cover within 100 um: no spare for sg13g2_a21oi_1 for "
+                               "g_lane[6].u_lane.u_hist_bist.pin_en") for line in misses), result.stdout
+    assert not any(line.startswith("lane 5 ") for line in misses), result.stdout
+
+
+def test_lanes_sharing_spares_fail_together():
+    result = run_spares("spare_good.def", "r23_shared.txt")
+    misses = lines_of(result, "miss: ")
+    assert not any(line.startswith("lane ") for line in misses), result.stdout
+    assert any(line.startswith("R23 on all lanes at once finds no distinct spare for 1 of 41 cells")
+               for line in misses), result.stdout

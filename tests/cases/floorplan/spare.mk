@@ -1,0 +1,7 @@
+SPARE_PREFIX = spare_
+SPARE_MIX = sg13g2_nand2_1:2 sg13g2_buf_2:3 \
+	sg13g2_sdfrbpq_1:1
+SPARE_TIE_CELL = sg13g2_tielo
+SPARE_TIE_PIN = L_LO
+SPARE_TIE_FANOUT = 8
+SPARE_REACH_UM = 100
