@@ -10,7 +10,6 @@ ECO_RELEASED_DB := $(PNR_RESULTS)/6_final.odb
 ECO_STAMPS := $(ECO_FLOW)/stamps
 ECO_TIMES := $(ECO_FLOW)/times.txt
 ECO_REPORTS := $(ECO_FLOW)/reports
-ECO_PATCH_HOLD_MARGIN ?= 0.02
 ECO_THREADS ?= 8
 ECO_RUN = $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -24,7 +23,7 @@ eco_timed = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) 
 
 # PATCH AND LAYOUT
 ECO_LAYOUT_INPUTS = $(ECO_RELEASED_DB) $(PNR_WORK)/bpe_final.v $(PNR_WORK)/bpe_final.def $(SYNTH_DIR)/bpe.v \
-	$(ECO_DIR)/synth/bpe.v scripts/eco_patch.py flow/eco_patch.tcl flow/global_route.tcl tools/eco.mk
+	$(ECO_DIR)/synth/bpe.v scripts/eco_patch.py flow/eco_patch.tcl flow/global_route.tcl flow/eco.mk tools/eco.mk
 ECO_FINAL_INPUTS = $(ECO_STAMPS)/layout.sum flow/report_stage.tcl flow/picture_eco.py
 
 eco-layout: $(ECO_STAMPS)/layout.done
@@ -45,8 +44,8 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
 	$(call eco_timed,eco_patch,cd $(ECO_FLOW) && SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
 		RELEASED_DB=$(ECO_RELEASED_DB) RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl DESIGN_SDC=$(abspath $(PNR_SDC)) \
 		ECO_PATCH=$(ECO_FLOW)/patch.txt ECO_HOLD_MARGIN=$(ECO_PATCH_HOLD_MARGIN) ECO_NETS=$(ECO_FLOW)/nets.txt \
-		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-		FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+		MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) \
+		FILL_CELLS="$(ECO_FILL_CELLS)" \
 		ECO_CONGESTION=$(ECO_REPORTS)/congestion.rpt ECO_DRC=$(ECO_REPORTS)/drc.rpt \
 		ECO_ANTENNAS=$(ECO_REPORTS)/antennas.rpt ECO_DB=$(ECO_RESULTS)/5_route.odb \
 		$(ECO_RUN) $(abspath flow/eco_patch.tcl) > $(ECO_FLOW)/eco_patch.log 2>&1 || { tail -n 30 $(ECO_FLOW)/eco_patch.log; exit 1; })
@@ -95,50 +94,10 @@ eco-timing:
 	done; grep -E '^(eco,|setup|worst|hold|clk|ring_clk)' eco_timing.rpt
 
 # HAND-OFF VIEWS
-# Release 1.1's hand-off, built as release 1.0's is by make views: GDS, DEF, netlist with its antenna
-# diodes, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus
-# SAIF from the patched testbench's workload, IR maps with tap currents, the netlist simulations,
-# and a read-back of every view.
-ECO_VIEWS ?= build/views_eco
-ECO_VIEWS_SIGNOFF ?= build/signoff/views_eco
+# Release 1.1's hand-off, built as release 1.0's is: the patched layout's views, and the
+# power-virus SAIF from the patched testbench's workload.
 ECO_WORKLOAD = -I $(ECO_SRC)/tb $(ECO_SRC)/tb/bpe_tb.sv +test=workload +period_ns=8.316
 
-.PHONY: views-eco
-views-eco: $(ECO_STAMPS)/final.done
-	rm -rf $(ECO_VIEWS)
-	mkdir -p $(ECO_VIEWS)/simulation
-	cp $(ECO_FLOW)/bpe_eco.gds $(ECO_VIEWS)/bpe_final.gds
-	cp $(ECO_FLOW)/bpe_eco.def $(ECO_VIEWS)/bpe_final.def
-	cp $(ECO_FLOW)/eco_slow.spef $(ECO_VIEWS)/bpe_slow.spef
-	cp $(ECO_FLOW)/eco_fast.spef $(ECO_VIEWS)/bpe_fast.spef
-	LEFS="$(PNR_LEFS)" FINAL_DEF=$(abspath $(ECO_VIEWS))/bpe_final.def VIEW_DIR=$(abspath $(ECO_VIEWS)) \
-		$(PNR_OPEN) $(abspath flow/write_handoff_netlist.tcl) > $(ECO_VIEWS)/netlist.log 2>&1 \
-		|| { tail -n 20 $(ECO_VIEWS)/netlist.log; exit 1; }
-	for corner in slow fast; do \
-		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; else libs="$(PNR_FAST_LIBS)"; fi; \
-		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_DB=$(ECO_RESULTS)/6_final.odb \
-		SPEF=$(ECO_FLOW)/eco_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) VIEW_DIR=$(abspath $(ECO_VIEWS)) \
-		$(ECO_RUN) $(abspath flow/write_views.tcl) > $(ECO_VIEWS)/views_$$corner.log 2>&1 \
-		|| { tail -n 20 $(ECO_VIEWS)/views_$$corner.log; exit 1; }; \
-		for mode in $(PNR_MODES); do \
-			CORNER=$$corner CORNER_LIBS="$$libs" LEFS="$(PNR_LEFS)" FINAL_DEF=$(abspath $(ECO_VIEWS))/bpe_final.def \
-			SPEF=$(abspath $(ECO_VIEWS))/bpe_$$corner.spef DESIGN_SDC=$(abspath constraints/$$mode.sdc) \
-			VIEW_DIR=$(abspath $(ECO_VIEWS)) $(PNR_OPEN) $(abspath flow/write_handoff_sdc.tcl) \
-			> $(ECO_VIEWS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(ECO_VIEWS)/sdc_$${mode}_$$corner.log; exit 1; }; \
-		done; \
-	done
-	test -s $(ECO_VIEWS)/bpe.lef && test -s $(ECO_VIEWS)/bpe_slow.lib && test -s $(ECO_VIEWS)/bpe_fast.lib
-	$(MAKE) --no-print-directory virus-saif netsim NETSIM_NETLIST=$(ECO_FLOW)/bpe_eco.v NETSIM_DIR=$(ECO_VIEWS)/netsim \
-		NETSIM_WORKLOAD="$(ECO_WORKLOAD)"
-	cp $(ECO_VIEWS)/netsim/virus/bpe_virus.saif $(ECO_VIEWS)/netsim/virus/window.txt $(ECO_VIEWS)/
-	for run in scan xprop bist/clean bist/stuck virus; do \
-		cp $(ECO_VIEWS)/netsim/$$run/sim.log $(ECO_VIEWS)/simulation/$$(echo $$run | tr / _).log; \
-	done
-	cp $(ECO_VIEWS)/netsim/scan/chains.json $(ECO_VIEWS)/simulation/
-	rm -rf $(ECO_VIEWS)/netsim
-	signoff run $(ECO_CONFIG) --only ir --out $(ECO_VIEWS_SIGNOFF)
-	python3 scripts/ir_map.py --out $(ECO_VIEWS_SIGNOFF) --pictures $(ECO_VIEWS) --tap-currents $(ECO_VIEWS)/bpe_taps.csv
-	VIEW_DIR=$(abspath $(ECO_VIEWS)) KIT_LEFS="$(PNR_LEFS)" SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
-		LOG_DIR=$(abspath $(ECO_VIEWS))/read_views READ_REPORT=$(abspath $(ECO_VIEWS))/read_views.txt \
-		READ_THREADS=$(ECO_THREADS) $(PNR_OPEN) $(abspath flow/read_views.tcl)
-	ls $(ECO_VIEWS)
+.PHONY: views-1.1
+views-1.1: $(ECO_STAMPS)/final.done
+	$(call handoff_views,$(PNR_VIEWS_ROOT)/1.1,$(ECO_FLOW)/bpe_eco.gds,$(ECO_FLOW)/bpe_eco.def,$(ECO_FLOW)/eco,$(ECO_RESULTS)/6_final.odb,$(ECO_FLOW)/bpe_eco.v,$(ECO_WORKLOAD),$(ECO_CONFIG),build/signoff/views_1.1)

@@ -6,6 +6,7 @@ NETSIM_NETLIST ?= build/flow/bpe_placed.v
 NETSIM_DIR ?= build/netsim
 NETSIM_THREADS ?= 4
 NETSIM_SEED ?= 1
+NETSIM_SCAN_OPTIONS ?=
 NETSIM_RUN = poppy sim -nospecify +define+FUNCTIONAL --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) \
 	--seed $(NETSIM_SEED)
 
@@ -51,7 +52,8 @@ netsim: scan-sim xprop-sim bist-sim
 scan-sim:
 	$(call netsim_prepare,$(NETSIM_DIR)/scan)
 	python3 scripts/scan_chains.py --netlist $(NETSIM_DIR)/scan/netlist.v $(addprefix --liberty ,$(NETSIM_LIBERTY)) \
-	  --clocks $(NETSIM_CHAIN_CLOCKS) --report $(NETSIM_DIR)/scan/chains.json --include $(NETSIM_DIR)/scan/chains.svh
+	  --clocks $(NETSIM_CHAIN_CLOCKS) --report $(NETSIM_DIR)/scan/chains.json --include $(NETSIM_DIR)/scan/chains.svh \
+	  $(NETSIM_SCAN_OPTIONS)
 	$(call netsim_simulate,$(NETSIM_DIR)/scan,-I $(NETSIM_DIR)/scan tests/netlist/scan_shift_tb.sv,scan_shift_tb,$(NETSIM_MACROS) $(NETSIM_TABLE_CORE),SCAN SHIFT PASS)
 
 # UNKNOWNS AFTER RESET

@@ -64,7 +64,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE floorplan place picture cts route eco final views
+.PHONY: FORCE floorplan place picture cts route eco final
 FORCE:
 
 floorplan: $(PNR_STAMPS)/floorplan.done
@@ -231,47 +231,57 @@ $(PNR_STAMPS)/final.done: $(PNR_STAMPS)/final.sum
 # HAND-OFF VIEWS
 # The routed layout's GDS and DEF, its netlist written again from the DEF with the antenna diodes
 # that the SPEF names, its LEF abstract and a Liberty view for the slow and the fast corner, the
-# SPEF of the ECO stage's extraction, and constraints for each mode and corner with the port
+# SPEF of the last stage's extraction, and constraints for each mode and corner with the port
 # delays resolved to numbers. Then the power-virus SAIF, the IR maps with the tap currents, and the
-# scan, BIST and four-state simulations on the final netlist. Last, every view is read back.
-PNR_VIEWS ?= build/views
+# scan, BIST and four-state simulations on the final netlist. Last, every view is read back. Each
+# release has a target of its own, views-RELEASE, which writes to build/views/RELEASE.
+PNR_VIEWS_ROOT ?= build/views
 PNR_MODES = func mbist shift
 PNR_OPEN = $(PNR_VIEWER) -no_splash -no_init -threads $(PNR_CORES) -exit
-VIEWS_SIGNOFF ?= build/signoff/views
 
-views: $(PNR_STAMPS)/final.done
-	rm -rf $(PNR_VIEWS)
-	mkdir -p $(PNR_VIEWS)/simulation
-	cp $(PNR_WORK)/bpe_final.gds $(PNR_WORK)/bpe_final.def $(PNR_VIEWS)/
-	cp $(PNR_WORK)/eco_slow.spef $(PNR_VIEWS)/bpe_slow.spef
-	cp $(PNR_WORK)/eco_fast.spef $(PNR_VIEWS)/bpe_fast.spef
-	LEFS="$(PNR_LEFS)" FINAL_DEF=$(abspath $(PNR_VIEWS))/bpe_final.def VIEW_DIR=$(abspath $(PNR_VIEWS)) \
-		$(PNR_OPEN) $(abspath flow/write_handoff_netlist.tcl) > $(PNR_VIEWS)/netlist.log 2>&1 \
-		|| { tail -n 20 $(PNR_VIEWS)/netlist.log; exit 1; }
+# $(1) views folder, $(2) final GDS, $(3) final DEF, $(4) SPEF path before _slow.spef or _fast.spef,
+# $(5) final database, $(6) final netlist, $(7) workload of the testbench, $(8) sign-off
+# configuration, $(9) its output folder for the IR run, $(10) more options of the scan check
+define handoff_views
+	rm -rf $(1)
+	mkdir -p $(1)/simulation
+	cp $(2) $(1)/bpe_final.gds
+	cp $(3) $(1)/bpe_final.def
+	cp $(4)_slow.spef $(1)/bpe_slow.spef
+	cp $(4)_fast.spef $(1)/bpe_fast.spef
+	LEFS="$(PNR_LEFS)" FINAL_DEF=$(abspath $(1))/bpe_final.def VIEW_DIR=$(abspath $(1)) \
+		$(PNR_OPEN) $(abspath flow/write_handoff_netlist.tcl) > $(1)/netlist.log 2>&1 \
+		|| { tail -n 20 $(1)/netlist.log; exit 1; }
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; else libs="$(PNR_FAST_LIBS)"; fi; \
-		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_DB=$(PNR_RESULTS)/6_final.odb \
-		SPEF=$(PNR_WORK)/eco_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) VIEW_DIR=$(abspath $(PNR_VIEWS)) \
-		$(PNR_RUN) $(abspath flow/write_views.tcl) > $(PNR_VIEWS)/views_$$corner.log 2>&1 \
-		|| { tail -n 20 $(PNR_VIEWS)/views_$$corner.log; exit 1; }; \
+		CORNER=$$corner CORNER_LIBS="$$libs" FINAL_DB=$(5) \
+		SPEF=$(4)_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) VIEW_DIR=$(abspath $(1)) \
+		$(PNR_RUN) $(abspath flow/write_views.tcl) > $(1)/views_$$corner.log 2>&1 \
+		|| { tail -n 20 $(1)/views_$$corner.log; exit 1; }; \
 		for mode in $(PNR_MODES); do \
-			CORNER=$$corner CORNER_LIBS="$$libs" LEFS="$(PNR_LEFS)" FINAL_DEF=$(abspath $(PNR_VIEWS))/bpe_final.def \
-			SPEF=$(abspath $(PNR_VIEWS))/bpe_$$corner.spef DESIGN_SDC=$(abspath constraints/$$mode.sdc) \
-			VIEW_DIR=$(abspath $(PNR_VIEWS)) $(PNR_OPEN) $(abspath flow/write_handoff_sdc.tcl) \
-			> $(PNR_VIEWS)/sdc_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(PNR_VIEWS)/sdc_$${mode}_$$corner.log; exit 1; }; \
+			CORNER=$$corner CORNER_LIBS="$$libs" LEFS="$(PNR_LEFS)" FINAL_DEF=$(abspath $(1))/bpe_final.def \
+			SPEF=$(abspath $(1))/bpe_$$corner.spef DESIGN_SDC=$(abspath constraints/$$mode.sdc) \
+			VIEW_DIR=$(abspath $(1)) $(PNR_OPEN) $(abspath flow/write_handoff_sdc.tcl) \
+			> $(1)/sdc_$${mode}_$$corner.log 2>&1 || { tail -n 20 $(1)/sdc_$${mode}_$$corner.log; exit 1; }; \
 		done; \
 	done
-	test -s $(PNR_VIEWS)/bpe.lef && test -s $(PNR_VIEWS)/bpe_slow.lib && test -s $(PNR_VIEWS)/bpe_fast.lib
-	$(MAKE) --no-print-directory virus-saif netsim NETSIM_NETLIST=$(PNR_WORK)/bpe_final.v NETSIM_DIR=$(PNR_VIEWS)/netsim
-	cp $(PNR_VIEWS)/netsim/virus/bpe_virus.saif $(PNR_VIEWS)/netsim/virus/window.txt $(PNR_VIEWS)/
+	test -s $(1)/bpe.lef && test -s $(1)/bpe_slow.lib && test -s $(1)/bpe_fast.lib
+	$(MAKE) --no-print-directory virus-saif netsim NETSIM_NETLIST=$(6) NETSIM_DIR=$(1)/netsim \
+		NETSIM_WORKLOAD="$(7)" NETSIM_SCAN_OPTIONS="$(10)"
+	cp $(1)/netsim/virus/bpe_virus.saif $(1)/netsim/virus/window.txt $(1)/
 	for run in scan xprop bist/clean bist/stuck virus; do \
-		cp $(PNR_VIEWS)/netsim/$$run/sim.log $(PNR_VIEWS)/simulation/$$(echo $$run | tr / _).log; \
+		cp $(1)/netsim/$$run/sim.log $(1)/simulation/$$(echo $$run | tr / _).log; \
 	done
-	cp $(PNR_VIEWS)/netsim/scan/chains.json $(PNR_VIEWS)/simulation/
-	rm -rf $(PNR_VIEWS)/netsim
-	signoff run $(SIGNOFF_CONFIG) --only ir --out $(VIEWS_SIGNOFF)
-	python3 scripts/ir_map.py --out $(VIEWS_SIGNOFF) --pictures $(PNR_VIEWS) --tap-currents $(PNR_VIEWS)/bpe_taps.csv
-	VIEW_DIR=$(abspath $(PNR_VIEWS)) KIT_LEFS="$(PNR_LEFS)" SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
-		LOG_DIR=$(abspath $(PNR_VIEWS))/read_views READ_REPORT=$(abspath $(PNR_VIEWS))/read_views.txt \
+	cp $(1)/netsim/scan/chains.json $(1)/simulation/
+	rm -rf $(1)/netsim
+	signoff run $(8) --only ir --out $(9)
+	python3 scripts/ir_map.py --out $(9) --pictures $(1) --tap-currents $(1)/bpe_taps.csv
+	VIEW_DIR=$(abspath $(1)) KIT_LEFS="$(PNR_LEFS)" SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
+		LOG_DIR=$(abspath $(1))/read_views READ_REPORT=$(abspath $(1))/read_views.txt \
 		READ_THREADS=$(PNR_CORES) $(PNR_OPEN) $(abspath flow/read_views.tcl)
-	ls $(PNR_VIEWS)
+	ls $(1)
+endef
+
+.PHONY: views-1.0
+views-1.0: $(PNR_STAMPS)/final.done
+	$(call handoff_views,$(PNR_VIEWS_ROOT)/1.0,$(PNR_WORK)/bpe_final.gds,$(PNR_WORK)/bpe_final.def,$(PNR_WORK)/eco,$(PNR_RESULTS)/6_final.odb,$(PNR_WORK)/bpe_final.v,$(NETSIM_WORKLOAD),$(SIGNOFF_CONFIG),build/signoff/views_1.0)
