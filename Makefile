@@ -10,10 +10,10 @@ include tools/pnr.mk
 include tools/equiv.mk
 include tools/netlist_sim.mk
 
-.PHONY: check test-model function function-eco early check-floorplan signoff python-modules ir-clock ir-maps skew clean
+.PHONY: check test-model function function-eco early check-floorplan signoff python-modules ir-clock ir-maps skew clean views
 
 # CI
-check: test-model function function-eco place equiv early check-floorplan
+check: test-model function function-eco function-spare place equiv early check-floorplan
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -22,7 +22,7 @@ test-model:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# Release 1.1's configuration on the patched copies of the RTL and testbench.
+# Releases 1.1 and 1.2 on the patched copies of the RTL and testbench.
 function-eco: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco
 
@@ -35,12 +35,13 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk --cell-growth 1.07
 
 # SIGN-OFF
-# Release 1.0 and its ECO, release 1.1, are each built, run whole and checked by the project's own
-# scripts. SIGNOFF_FLAGS can add --record. The Python modules of the last steps are checked first.
+# Release 1.0, its ECO release 1.1 and release 1.2 with spare cells are each built, run whole and
+# checked by the project's own scripts. SIGNOFF_FLAGS can add --record. The Python modules of the
+# last steps are checked first.
 SIGNOFF_FLAGS ?=
 ECO_CONFIG := signoff/bpe_eco.toml
 
-signoff: python-modules final eco-final
+signoff: python-modules final eco-final spare-final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
 	python3 scripts/check_floorplan.py --def build/flow/bpe_final.def --config flow/config.mk
@@ -49,6 +50,12 @@ signoff: python-modules final eco-final
 	$(MAKE) netsim NETSIM_NETLIST=$(ECO_DIR)/flow/bpe_eco.v NETSIM_DIR=$(ECO_DIR)/netsim
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/flow/bpe_eco.def --config flow/config.mk
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_eco IR_PICTURES=$(SIGNOFF_OUT)/bpe_eco
+	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_spare
+	$(MAKE) netsim NETSIM_NETLIST=$(SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(SPARE_DIR)/netsim \
+		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)"
+	python3 scripts/check_floorplan.py --def $(SPARE_FLOW)/bpe_spare.def --config flow/config.mk \
+		--spares flow/spare.mk --r23-patch $(ECO_FLOW)/patch.txt
+	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_spare IR_PICTURES=$(SIGNOFF_OUT)/bpe_spare
 
 python-modules:
 	python3 -c 'import matplotlib, numpy, pytest' || { echo "python3 lacks matplotlib, numpy or pytest"; exit 1; }
@@ -72,7 +79,14 @@ skew:
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/signoff build/eco
+	rm -rf build/synth build/flow build/equiv build/signoff build/eco build/spare build/views
+
+# HAND-OFF
+# make views writes the views of the newest signed-off release, and views-1.0, views-1.1 and
+# views-1.2 those of each release, in build/views/RELEASE.
+HANDOFF_RELEASE ?= 1.2
+
+views: views-$(HANDOFF_RELEASE)
 
 # RELEASE 1.1
 # The RTL and testbench changes of the ECO are patches on copies of rtl/, tb/ and design.json in
@@ -87,16 +101,44 @@ ECO_SRC_STAMP = $(shell python3 scripts/stamp.py $(ECO_DIR)/src.sum $(ECO_SRC_IN
 eco-src: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(ECO_SRC_STAMP)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
+
+# Copies rtl/, tb/ and design.json to folder $(1), applies patches $(2) in order, and points the
+# copy's file list and design.json into the copy.
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb design.json $(1)/
+	for patch in $(2); do \
+		patch -d $(1) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "patch: $$patch does not apply"; exit 1; }; \
 	done
-	sed -i 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
-	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"tb"|"$(ECO_SRC)/tb"|' $(ECO_SRC)/design.json
+	sed -i 's|^rtl/|$(1)/rtl/|' $(1)/rtl/files.f
+	sed -i -e 's|"rtl/|"$(1)/rtl/|' -e 's|"tb/|"$(1)/tb/|' -e 's|"tb"|"$(1)/tb"|' $(1)/design.json
+endef
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_SOURCES=$(ECO_SRC)/rtl/files.f
 
+include flow/eco.mk
 include tools/eco.mk
+
+# RELEASE 1.2
+# Spare cells in the base layers of release 1.1's routed database. The RTL is release 1.1's; the
+# testbench is 1.1's with the patches in eco/spare/ applied after 1.1's.
+SPARE_DIR := build/spare
+SPARE_SRC := $(SPARE_DIR)/src
+SPARE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/spare/*.patch))
+SPARE_SRC_STAMP = $(shell python3 scripts/stamp.py $(SPARE_DIR)/src.sum $(SPARE_PATCHES) design.json rtl/files.f \
+	$(SYNTH_RTL) $(wildcard tb/*.sv tb/models/*.sv))
+SPARE_CONFIG := signoff/bpe_spare.toml
+
+.PHONY: spare-src function-spare
+spare-src: $(SPARE_SRC)/design.json
+
+$(SPARE_SRC)/design.json: $(SPARE_SRC_STAMP)
+	$(call patched_copy,$(SPARE_SRC),$(SPARE_PATCHES))
+
+function-spare: spare-src
+	signoff run $(SPARE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_spare
+
+include tools/spare.mk

@@ -7,16 +7,33 @@ These notes list what the chip team needs beyond the interface specification.
 Views
 -----
 
-``make views-eco`` builds release 1.1 and writes its hand-off views to ``build/views_eco``, and ``make signoff`` judges both releases.
-Release 1.1 is release 1.0's routed block with the ECO that fixes a core reset during BIST (finding R23 of the design review), so its outline, pins, grid, clock tree and every cell of 1.0 are where they were, and its views replace 1.0's one for one.
-``make views`` still writes release 1.0's views to ``build/views``.
-The file names below are those of both folders.
+``make views`` writes the views of the newest signed-off release, release 1.2, to ``build/views/1.2``.
+``make views-1.0``, ``make views-1.1`` and ``make views-1.2`` write those of each release to ``build/views/1.0``, ``build/views/1.1`` and ``build/views/1.2``, and ``make signoff`` judges all three releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - What it is
+     - Views
+   * - 1.0
+     - the routed block as first signed off
+     - ``build/views/1.0``
+   * - 1.1
+     - 1.0 with the ECO that fixes a core reset during BIST (finding R23 of the design review), so its outline, pins, grid, clock tree and every cell of 1.0 are where they were
+     - ``build/views/1.1``
+   * - 1.2
+     - 1.1 with spare cells in free sites for metal-only fixes, with the RTL, function, timing and every cell of 1.1 unchanged
+     - ``build/views/1.2``
+
+Each release's views replace those of the release before it one for one.
+The file names below are those of every release's folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/views_eco`` (1.1) and ``build/views`` (1.0)
+     - File in ``build/views/RELEASE``
    * - GDS
      - ``bpe_final.gds``
    * - DEF
@@ -38,13 +55,13 @@ Each Liberty view is written in a session with only its own corner loaded, so th
 The timing views leave out the constraints' path exceptions, which cover only the ring crossing and the resets inside the block.
 The netlist is written from the final layout without fill cells but with the antenna diodes of routing, because the SPEF names their pins as loads.
 
-Beside the layout views, ``make views`` writes:
+Beside the layout views, each views target writes:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/views_eco`` (1.1) and ``build/views`` (1.0)
+     - File in ``build/views/RELEASE``
    * - power-virus stimulus (SAIF of the final netlist)
      - ``bpe_virus.saif``, with the window in ``window.txt``
    * - IR maps, VDD and VSS
@@ -57,7 +74,7 @@ Beside the layout views, ``make views`` writes:
 Reading the views back
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` ends by reading every view the way the chip team will, in plain OpenROAD sessions with the kit's own LEF and Liberty files (``flow/read_views.tcl``).
+Each views target ends by reading every view the way the chip team will, in plain OpenROAD sessions with the kit's own LEF and Liberty files (``flow/read_views.tcl``).
 
 - The LEF abstract and each Liberty view are read beside the kit, and their pins must agree in name and direction.
   The block is then instantiated in a small wrapper with kit flip-flops, linked, and timed through one port of each clock in each direction.

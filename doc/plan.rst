@@ -201,3 +201,151 @@ The block is one level, so the whole of the limit belongs to it, counted from th
   Flop clock pins add about 15 mW and the datapaths more, so we plan for 110 mW (102 mA per rail), half of it in standard cells.
 
 The first IR map decides strap widths near the taps and how much Metal5 the bands keep for signals.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to release 1.1's routed database, so that a fix found after the base layers are made can be made in metal alone.
+R23's fix took 71 new base cells, and the same fix on this layout would take spares and new wires only.
+The spares are placed once, in free sites, and every later fix only rewires them.
+
+Mix
+~~~
+
+One full mix holds 24 spares.
+The gates follow R23's patch, which used 47 cells: 14 ``nor3``, 9 ``nor2``, 7 ``a21oi``, 7 ``o21ai``, 4 ``inv``, 2 ``nand2`` and one each of ``a221oi``, ``nand3``, ``nor2b`` and ``or2``, with 24 repair buffers beside them.
+The rest covers the fixes that such a block also needs: a changed register or a new state bit takes a flip-flop, a changed select takes a multiplexer, a counter or comparison takes an exclusive-or, and ``a22oi`` is the block's most common complex gate (3,015 of its cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - For
+   * - ``sg13g2_nor3_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - the gates that R23's patch used most
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``
+     - 2 each
+     - polarity and small terms
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor2b_1``, ``sg13g2_a221oi_1``, ``sg13g2_or2_1``
+     - 1 each
+     - the rest of R23's patch
+   * - ``sg13g2_a22oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - selects, and counters and compares
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 2 and 1
+     - repair of new loads and long wires
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new or changed state bit, with scan pins so that a fix can also stitch it into a chain
+   * - ``sg13g2_tiehi``
+     - 1
+     - a constant 1
+
+Reach
+~~~~~
+
+A spare is only useful if the path through it still meets the clock, so the distance from a register to its spares is bounded by the slack that a fix can spend.
+We take the worst setup slack of any register at the slow corner in release 1.1's sign-off, 1.129 ns (run R009), and hold back 0.1 ns.
+A fix is taken to add two gate levels and a detour of two wires, from the existing logic to the spares and back.
+
+- The slow-corner Liberty gives ``sg13g2_nand2_1``, our reference x1 gate, 0.254 ns into 23.4 fF at a 0.174 ns input slew, and a drive resistance of 5.59 kOhm (the mean of rise and fall on its worse input).
+- The flow's signal wires have 2.07 Ohm/um and 0.173 fF/um, and sign-off scales capacitance by 1.12 at the slow corner, so 0.194 fF/um.
+- A wire driven by the reference gate therefore costs 1.08 ns/mm, and the wire's own RC adds 0.2 ns for each mm squared.
+- Two gate levels take 0.508 ns, which leaves 0.521 ns for the two legs of length ``d``: ``2 (R c d + r c d^2 / 2) = 0.521 ns`` gives ``d`` = 230.6 um.
+
+The reach is therefore 230 um, measured as the Manhattan distance between cell centres.
+A longer detour can use a spare buffer as a repeater, but the plan does not count on it.
+
+Count and spacing
+~~~~~~~~~~~~~~~~~
+
+Clusters are chosen from the placed logic by ``scripts/spare_plan.py``.
+A greedy cover picks, from candidate sites every 20 um outside the macros, the site that reaches the most registers not yet served within 200 um, and moves it to the middle of the registers that it takes.
+The 30 um between 200 um and the reach allows for the spread of a cluster's cells around its site.
+Every logic cell then counts to its nearest cluster, and a cluster gets one full mix for each started 1,200 of those cells, so the spares follow the density of the logic.
+The cells of a cluster go into the free sites nearest to its site, the widest first, outside every placement blockage, and those inside a fence join the fence's group.
+Once placed, every register is checked again against the placed cells, and a register with no full mix within 230 um would get a cluster of its own.
+
+On release 1.1's final database this gives 53 clusters: 43 with one mix and 10 with two, in the lanes, dispatch, control, peak finder and both pass-through stages.
+One more mix goes to a lane cluster for R23's cover (below), so there are 63 mixes, 1,512 spares and 494 tie cells, 2,006 cells in all.
+The spares are 4.9% of the block's 30,756 logic cells, and all 2,006 cells take 21,417 um2, 2.9% of the placed standard-cell area.
+The farthest register lies 224.8 um from a full mix, and the widest cluster spreads 62 um from its site (the median is 17.5 um).
+These figures are those of run R010 and follow from the database, so a new release 1.1 layout would move them.
+
+R23's fix in one lane's region would need that lane's part of the patch, four to seven gates, and about three of the 24 repair buffers.
+The region of a lane is every spare within the reach of the registers that R23 changed in it, the ``pin_en`` registers of its two BIST interfaces.
+The planner adds a mix to the nearest cluster until each region covers its lane's part by cell type.
+Lane 0 was short of one ``o21ai`` and got one mix more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 15 15
+
+   * - Lane
+     - R23's patch cells, needed / spares in reach
+     - Buffers
+     - Spares in reach
+   * - 0
+     - or2 1/2, o21ai 3/4, nor2 1/4, a21oi 1/4
+     - 3/6
+     - 48
+   * - 1
+     - nor2 3/6, nor3 3/6
+     - 3/9
+     - 72
+   * - 2
+     - nor2 1/6, nor3 2/6, o21ai 1/6, nand3 1/3, nand2 1/6
+     - 3/9
+     - 72
+   * - 3
+     - nand2 1/4, nor3 1/4, a21oi 2/4, o21ai 1/4
+     - 3/6
+     - 48
+   * - 4
+     - nor2 1/10, nor3 2/10, o21ai 2/10
+     - 3/15
+     - 120
+   * - 5
+     - inv 3/6, nor3 1/6, a221oi 1/3, a21oi 2/6
+     - 3/9
+     - 72
+   * - 6
+     - nor2 1/6, nor3 2/6, inv 1/6, a21oi 2/6
+     - 3/9
+     - 72
+   * - 7
+     - nor2 2/6, nor3 3/6, nor2b 1/3
+     - 3/8
+     - 63
+
+Connections
+~~~~~~~~~~~
+
+- Every spare input is tied low through ``sg13g2_tielo`` cells of its own cluster, eight inputs to a tie cell, which is the cell library's fanout limit.
+  Low inputs hold every spare output at a known value, so the spares draw only leakage.
+- Spare outputs stay open.
+- The spare flip-flop has ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low.
+  With ``RESET_B`` low its output is 0 from power-up, so it never holds an unknown value in simulation or in a proof, and with ``CLK`` low it loads no clock net.
+- No spare joins the clock tree, the scan chains or the reset trees, so release 1.1's clock tree, chains and resets are as they were.
+  A fix that uses a spare flip-flop connects its clock to the nearest leaf net of the tree, its reset to the reset of its domain and, if the chains must keep full coverage, its scan pins into a chain.
+- Every spare and tie cell is named ``spare_cNN_...`` by cluster, so that sign-off's frozen check, the scan check and our own scripts find them.
+
+Use
+~~~
+
+A metal-only fix leaves the base layers as they are: no cell moves, changes or is added, and fill stays.
+It may change Via1 to Via4 and Metal2 to Metal5, the layers that the router uses for signals.
+Metal1 stays as drawn, because the cells' own Metal1 and the rails lie there, and TopMetal1 and TopMetal2 carry only the grid.
+
+The fix is found as release 1.1's was: the new RTL is synthesized, and the registers whose next state changed give the cones to patch.
+Each cone is mapped onto the mix alone, by synthesizing it with every other cell of the library excluded, and its cells are given to the spares in reach of the register, the nearest first.
+The stage then moves each spare input from its tie net to its function net, connects the outputs, removes the wires of every touched net and routes them again incrementally.
+A tie cell whose inputs are all taken stays in place with its output open.
+
+Its sign-off configuration keeps the limits and has a ``[frozen]`` table that starts at release 1.2's final database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and, unless a spare flip-flop is clocked, ``clock_tree``.
+``except`` then lists the spares and tie cells that the fix rewired, with the reason that their connections change while their base layers stay as they are.
+That stage is written when a fix needs it, and does not exist yet.
