@@ -47,6 +47,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # The cell library's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
+# The tree builder spends skew on timing unless its skew is bounded.
+export TREE_MAX_SKEW = 0.25
 export PRE_CTS_TCL = $(FLOW_DIR)/port_buffers.tcl
 # Timing is repaired in the hook, once the constraints are read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
