@@ -37,11 +37,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
 
-# The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS replaces the flow's
-# own tree options, so they are repeated from flow/config.mk.
-PNR_TREE_SKEW ?= 0.25
+# CTS_ARGS replaces the flow's own tree options, so they are repeated from flow/config.mk, with the
+# bound on skew that the tree builder needs.
 PNR_TREE = 'CTS_ARGS=-sink_clustering_size $$(CTS_CLUSTER_SIZE) \
-	-distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $(PNR_TREE_SKEW)'
+	-distance_between_buffers $$(CTS_BUF_DISTANCE) -max_skew $$(TREE_MAX_SKEW)'
 
 # Runs a command and appends its wall time to the record of the stages.
 timed = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_TIMES)
@@ -54,7 +53,7 @@ PLACE_INPUTS = $(PNR_STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/write_place
 PICTURE_INPUTS = $(PNR_STAMPS)/place.sum flow/picture.tcl
 CTS_INPUTS = $(PNR_STAMPS)/place.sum flow/port_buffers.tcl flow/cts_repair.tcl flow/report_stage.tcl
 ROUTE_INPUTS = $(PNR_STAMPS)/cts.sum flow/global_route.tcl flow/report_stage.tcl
-ECO_INPUTS = $(PNR_STAMPS)/route.sum flow/eco.tcl flow/global_route.tcl flow/report_stage.tcl
+ECO_INPUTS = $(PNR_STAMPS)/route.sum flow/eco.tcl flow/eco.mk flow/global_route.tcl flow/report_stage.tcl
 FINAL_INPUTS = $(PNR_STAMPS)/eco.sum flow/picture_units.py
 
 define content_sum
@@ -186,7 +185,6 @@ $(PNR_STAMPS)/route.done: $(PNR_STAMPS)/route.sum
 # Post-route repair of slew, capacitance, fanout, setup and hold on the routed and filled database,
 # with incremental detailed routing. It reads the route stage's extraction of both corners and
 # writes the database that the final stage finishes, so every later fix goes through here.
-ECO_HOLD_MARGIN ?= 0.02
 PNR_ECO_REPORTS = $(PNR_WORK)/reports/ihp-sg13g2/bpe/base
 
 $(PNR_STAMPS)/eco.done: $(PNR_STAMPS)/eco.sum
@@ -196,8 +194,8 @@ $(PNR_STAMPS)/eco.done: $(PNR_STAMPS)/eco.sum
 		ROUTED_DB=$(PNR_RESULTS)/5_3_fillcell.odb RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl \
 		SLOW_SPEF=$(PNR_WORK)/route_slow.spef FAST_SPEF=$(PNR_WORK)/route_fast.spef \
 		DESIGN_SDC=$(abspath $(PNR_SDC)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
-		FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+		MIN_ROUTING_LAYER=$(ECO_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER) \
+		FILL_CELLS="$(ECO_FILL_CELLS)" \
 		ECO_CONGESTION=$(PNR_ECO_REPORTS)/eco_congestion.rpt ECO_DRC=$(PNR_ECO_REPORTS)/eco_drc.rpt \
 		ECO_ANTENNAS=$(PNR_ECO_REPORTS)/eco_antennas.rpt ECO_DB=$(PNR_RESULTS)/5_route.odb \
 		$(PNR_RUN) $(abspath flow/eco.tcl) > $(PNR_WORK)/eco.log 2>&1 || { tail -n 20 $(PNR_WORK)/eco.log; exit 1; })
