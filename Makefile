@@ -54,7 +54,7 @@ signoff: python-modules final eco-final spare-final
 	$(MAKE) netsim NETSIM_NETLIST=$(SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(SPARE_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)"
 	python3 scripts/check_floorplan.py --def $(SPARE_FLOW)/bpe_spare.def --config flow/config.mk \
-		--spares flow/spare.mk --r23-patch $(ECO_FLOW)/patch.txt
+		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --r23-patch $(ECO_FLOW)/patch.txt
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_spare IR_PICTURES=$(SIGNOFF_OUT)/bpe_spare
 
 python-modules:

@@ -3,7 +3,7 @@ Penang-BPE design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
-R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, and R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST.
+R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, and R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +149,28 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - low
      - The assertion in the patched RTL requires the reset high at each of the eight edges before. Assertions do not reach the netlist.
      - bench ``test=mbist_reset``; review simulation
+   * - R28
+     - The first spare plan took one reach of 230 um for every register, derived with ``sg13g2_nand2_1``, the fastest gate of the mix. With ``sg13g2_nor3_1``, which R23's patch used most, the same formula gives 94 um, and for 63 registers a two-level ``nor3`` fix at their nearest full mix cost more than their slack (``g_lane[2].u_lane.table_word[17]``: 1.31 ns against 1.163 ns).
+     - high
+     - Each register's reach now follows from its own slack with ``sg13g2_nor3_1`` for both gate levels and both legs, capped at 300 um where the model gate's transition passes 1.2 ns. Gates weaker than the model drive only nets inside their cluster.
+     - ``scripts/spare_plan.py`` and the floorplan check's reach rule with each register's reach; run R010
+   * - R29
+     - The first plan counted R23's cells by type over all spares in reach of either of a lane's registers, so lane 7's histogram register took its third ``nor3`` from a cluster 355 um from the others, whose chain of legs missed the budget by 0.6 ns. R23's trunk buffers, on ``bist_en`` and two other nets that cross the die, were also counted as three buffers in each lane.
+     - high
+     - Every register that R23 changed must find one cluster within its reach with all of its patch cells, and the planner adds mixes until it does. The plan states that the trunk buffers are not covered by the lane rule and that no trial has routed a metal-only form of R23.
+     - floorplan check, one-cluster rule (seen to fail on a case); the trunk part is open
+   * - R30
+     - A fix that uses a spare flip-flop for a new bit of the control unit (``spare_c08_000``) and leaves it off the chains passes both scan checks, which skip ``spare_*``, and with ``SCE`` tied low it captures in every shift cycle. Stitched into a chain, it fails both checks, which reject a spare on a chain.
+     - medium
+     - The metal-only stage renames every spare that it uses, so that the checks hold it to the chains, and stitches it into a chain.
+     - plan only; the metal-only stage is not written
+   * - R31
+     - "The nearest leaf net" for a spare flip-flop's clock picks ``clknet_leaf_35_ring_clk`` for ``spare_c01_000``, a net of the wrong clock, and 608 of 978 leaf nets already have the eight sinks that the library allows.
+     - low
+     - The rule is a leaf net of the same clock and clock gate with fewer than eight sinks, and ``[frozen]`` keeps ``clock_tree`` with the new sink as its one exception.
+     - plan only; the metal-only stage is not written
+   * - R32
+     - The reach came from sign-off's slack (1.129 ns) while the flow's timing of the same layout reads 1.124 ns, which derives 228.5 um against the 230 um used; the mix count and the median spread were also misstated.
+     - low
+     - The slacks now come from the flow's own extracted timing of release 1.1, read when the plan is made, and the figures are those of the plan's report.
+     - run R010

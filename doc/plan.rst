@@ -248,79 +248,108 @@ The rest covers the fixes that such a block also needs: a changed register or a 
 Reach
 ~~~~~
 
-A spare is only useful if the path through it still meets the clock, so the distance from a register to its spares is bounded by the slack that a fix can spend.
-We take the worst setup slack of any register at the slow corner in release 1.1's sign-off, 1.129 ns (run R009), and hold back 0.1 ns.
+A spare is only useful if the path through it still meets the clock, so the distance from a register to its spares is bounded by the slack that a fix on that register can spend.
+Each register's reach follows from its own setup slack at the slow corner, as the flow's extracted timing of release 1.1 gives it (worst 1.124 ns), with 0.1 ns held back.
 A fix is taken to add two gate levels and a detour of two wires, from the existing logic to the spares and back.
+The model gate is ``sg13g2_nor3_1``, the slowest of the gates that R23's patch used most, for both gate levels and as the driver of both legs.
 
-- The slow-corner Liberty gives ``sg13g2_nand2_1``, our reference x1 gate, 0.254 ns into 23.4 fF at a 0.174 ns input slew, and a drive resistance of 5.59 kOhm (the mean of rise and fall on its worse input).
+- The slow-corner Liberty gives ``sg13g2_nor3_1`` 0.353 ns into 23.4 fF at a 0.174 ns input slew, and a drive resistance of 8.73 kOhm (the mean of rise and fall on its worst input).
 - The flow's signal wires have 2.07 Ohm/um and 0.173 fF/um, and sign-off scales capacitance by 1.12 at the slow corner, so 0.194 fF/um.
-- A wire driven by the reference gate therefore costs 1.08 ns/mm, and the wire's own RC adds 0.2 ns for each mm squared.
-- Two gate levels take 0.508 ns, which leaves 0.521 ns for the two legs of length ``d``: ``2 (R c d + r c d^2 / 2) = 0.521 ns`` gives ``d`` = 230.6 um.
+- A wire driven by the model gate therefore costs 1.69 ns/mm, and the wire's own RC adds 0.2 ns for each mm squared.
+- With two gate levels and the reserve, 0.806 ns of the slack is spent before any wire, and the rest pays for two legs of length ``d``: ``2 (R c d + r c d^2 / 2) = slack - 0.806 ns``.
 
-The reach is therefore 230 um, measured as the Manhattan distance between cell centres.
-A longer detour can use a spare buffer as a repeater, but the plan does not count on it.
+The register with the least slack (1.124 ns) therefore has a reach of 92.9 um, a register with 1.5 ns has about 200 um, and no reach counts beyond 300 um.
+At 300 um a leg loads the model gate with about 60 fF, where its rise transition passes 1.2 ns, which the model does not count, so a longer leg needs a spare buffer.
+Of the 6,917 registers, 256 have a reach under 150 um and 287 under 300 um; they are the table and histogram read registers beside the SRAMs.
+A gate weaker than the model, such as ``sg13g2_a221oi_1``, drives only a net inside its cluster.
+Distances are Manhattan, between cell centres.
 
 Count and spacing
 ~~~~~~~~~~~~~~~~~
 
 Clusters are chosen from the placed logic by ``scripts/spare_plan.py``.
-A greedy cover picks, from candidate sites every 20 um outside the macros, the site that reaches the most registers not yet served within 200 um, and moves it to the middle of the registers that it takes.
-The 30 um between 200 um and the reach allows for the spread of a cluster's cells around its site.
+A greedy cover picks, from candidate sites every 20 um outside the macros, the site that takes the most registers not yet served, each within its reach less 30 um for the spread of a cluster's cells, and moves the site to the middle of the registers that it takes.
 Every logic cell then counts to its nearest cluster, and a cluster gets one full mix for each started 1,200 of those cells, so the spares follow the density of the logic.
 The cells of a cluster go into the free sites nearest to its site, the widest first, outside every placement blockage, and those inside a fence join the fence's group.
-Once placed, every register is checked again against the placed cells, and a register with no full mix within 230 um would get a cluster of its own.
+Sites under a routed Metal2 wire are taken only where no other free site lies within 30 um, because a spare's pins there make the router move that wire.
+Once placed, every register is checked again against the placed cells, and registers with no full mix within their reach get clusters of their own.
 
-On release 1.1's final database this gives 53 clusters: 43 with one mix and 10 with two, in the lanes, dispatch, control, peak finder and both pass-through stages.
-One more mix goes to a lane cluster for R23's cover (below), so there are 63 mixes, 1,512 spares and 494 tie cells, 2,006 cells in all.
-The spares are 4.9% of the block's 30,756 logic cells, and all 2,006 cells take 21,417 um2, 2.9% of the placed standard-cell area.
-The farthest register lies 224.8 um from a full mix, and the widest cluster spreads 62 um from its site (the median is 17.5 um).
+On release 1.1's final database this gives 62 clusters: 55 with one mix, 6 with two and one with three, in the lanes, dispatch, control, peak finder and both pass-through stages.
+One cluster came from the check after placement.
+There are 70 mixes, 1,680 spares and 552 tie cells, 2,232 cells in all.
+The spares are 5.5% of the block's 30,756 logic cells, and all 2,232 cells take 23,819 um2, 3.2% of the placed standard-cell area.
+The least margin between a register's reach and its nearest full mix is 2.9 um, the farthest full mix from any register lies 289 um away, and the widest cluster spreads 50 um from its site (the median is 29 um).
+Metal2 of 529 routed nets runs over a spare or tie cell, so that the router may move them for the new pins, and the sign-off goal on rerouted nets allows those and the 552 new tie nets.
 These figures are those of run R010 and follow from the database, so a new release 1.1 layout would move them.
 
-R23's fix in one lane's region would need that lane's part of the patch, four to seven gates, and about three of the 24 repair buffers.
-The region of a lane is every spare within the reach of the registers that R23 changed in it, the ``pin_en`` registers of its two BIST interfaces.
-The planner adds a mix to the nearest cluster until each region covers its lane's part by cell type.
-Lane 0 was short of one ``o21ai`` and got one mix more.
+R23's fix in one lane would need that lane's part of the patch, two to four gates for each of its two ``pin_en`` registers, and three buffers.
+A fix for one register is built in one cluster, so that only the two legs are long.
+The planner therefore requires, for each register that R23 changed, one cluster within the register's reach that holds all of its patch cells, and three spare buffers within the reach of the lane's two registers, and adds mixes until they are there.
+The pin registers have slack to spare, so their reach is the cap of 300 um.
+The floorplan check also holds all 71 cells of R23 (47 gates and three buffers a lane) to distinct spares at once.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 15 15
+   :widths: 8 28 12 28 12 12
 
    * - Lane
-     - R23's patch cells, needed / spares in reach
-     - Buffers
-     - Spares in reach
+     - Histogram BIST ``pin_en``: cells
+     - Cluster
+     - Table BIST ``pin_en``: cells
+     - Cluster
+     - Buffers in reach
    * - 0
-     - or2 1/2, o21ai 3/4, nor2 1/4, a21oi 1/4
-     - 3/6
-     - 48
+     - nor2 1, o21ai 2, or2 1
+     - c43
+     - a21oi 1, o21ai 1
+     - c43
+     - 21
    * - 1
-     - nor2 3/6, nor3 3/6
-     - 3/9
-     - 72
+     - nor2 1, nor3 2
+     - c04
+     - nor2 2, nor3 1
+     - c04
+     - 15
    * - 2
-     - nor2 1/6, nor3 2/6, o21ai 1/6, nand3 1/3, nand2 1/6
-     - 3/9
-     - 72
+     - nor2 1, nor3 2
+     - c03
+     - nand2 1, nand3 1, o21ai 1
+     - c18
+     - 15
    * - 3
-     - nand2 1/4, nor3 1/4, a21oi 2/4, o21ai 1/4
-     - 3/6
-     - 48
+     - a21oi 1, nand2 1, nor3 1
+     - c39
+     - a21oi 1, o21ai 1
+     - c39
+     - 17
    * - 4
-     - nor2 1/10, nor3 2/10, o21ai 2/10
-     - 3/15
-     - 120
+     - nor2 1, nor3 2
+     - c11
+     - o21ai 2
+     - c11
+     - 15
    * - 5
-     - inv 3/6, nor3 1/6, a221oi 1/3, a21oi 2/6
-     - 3/9
-     - 72
+     - a221oi 1, inv 2, nor3 1
+     - c01
+     - a21oi 2, inv 1
+     - c01
+     - 14
    * - 6
-     - nor2 1/6, nor3 2/6, inv 1/6, a21oi 2/6
-     - 3/9
-     - 72
+     - nor2 1, nor3 2
+     - c02
+     - a21oi 2, inv 1
+     - c57
+     - 17
    * - 7
-     - nor2 2/6, nor3 3/6, nor2b 1/3
-     - 3/8
-     - 63
+     - nor2 1, nor3 2
+     - c20
+     - nor2 1, nor2b 1, nor3 1
+     - c20
+     - 18
+
+This covers R23's gates, not all of its wiring.
+R23 also hung 16 new loads on the sequencer's ``bist_en`` and on two other nets that cross the die, and 11 of its 24 repair buffers went on those trunks, far from every lane's registers.
+A metal-only form of the same fix would rebuffer those trunks with spare buffers of the clusters along their path, and no trial has yet routed and timed such a form.
 
 Connections
 ~~~~~~~~~~~
@@ -331,7 +360,7 @@ Connections
 - The spare flip-flop has ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low.
   With ``RESET_B`` low its output is 0 from power-up, so it never holds an unknown value in simulation or in a proof, and with ``CLK`` low it loads no clock net.
 - No spare joins the clock tree, the scan chains or the reset trees, so release 1.1's clock tree, chains and resets are as they were.
-  A fix that uses a spare flip-flop connects its clock to the nearest leaf net of the tree, its reset to the reset of its domain and, if the chains must keep full coverage, its scan pins into a chain.
+  A fix that uses a spare flip-flop connects its clock to the nearest leaf net of the same clock and clock gate that has fewer than eight sinks, its reset to the reset of its domain, and its scan pins into a chain.
 - Every spare and tie cell is named ``spare_cNN_...`` by cluster, so that sign-off's frozen check, the scan check and our own scripts find them.
 
 Use
@@ -342,10 +371,16 @@ It may change Via1 to Via4 and Metal2 to Metal5, the layers that the router uses
 Metal1 stays as drawn, because the cells' own Metal1 and the rails lie there, and TopMetal1 and TopMetal2 carry only the grid.
 
 The fix is found as release 1.1's was: the new RTL is synthesized, and the registers whose next state changed give the cones to patch.
-Each cone is mapped onto the mix alone, by synthesizing it with every other cell of the library excluded, and its cells are given to the spares in reach of the register, the nearest first.
+Each cone is mapped onto the mix alone, by synthesizing it with every other cell of the library excluded, and a register's cells are given to one cluster within its reach, the nearest first.
 The stage then moves each spare input from its tie net to its function net, connects the outputs, removes the wires of every touched net and routes them again incrementally.
 A tie cell whose inputs are all taken stays in place with its output open.
+Timing may only be repaired by rewiring spares, spare buffers as repeaters included, since any new or resized cell would change the base layers.
 
-Its sign-off configuration keeps the limits and has a ``[frozen]`` table that starts at release 1.2's final database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and, unless a spare flip-flop is clocked, ``clock_tree``.
-``except`` then lists the spares and tie cells that the fix rewired, with the reason that their connections change while their base layers stay as they are.
+- A used spare flip-flop is clocked from a leaf net of its own clock and gate with fewer than eight sinks, never from the nearest leaf alone, which can belong to ``ring_clk`` or hold eight sinks already.
+- A used spare flip-flop is stitched into a chain, and the stage renames every used spare (from ``spare_`` to a name of the fix) so that the scan checks hold it to the chains and count only the unused spares apart.
+  Left off a chain with ``SCE`` tied low, it would capture ``D`` in every shift cycle and feed unknown values into the test patterns.
+- The stage lists the used spares, and the chains and test patterns are written again.
+
+Its sign-off configuration keeps the limits and has a ``[frozen]`` table that starts at release 1.2's final database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``.
+``except`` then lists the spares and tie cells that the fix rewired, and a clocked spare flip-flop as the clock tree's one new sink, with the reason that their connections change while their base layers stay as they are.
 That stage is written when a fix needs it, and does not exist yet.

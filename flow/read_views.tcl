@@ -230,8 +230,26 @@ proc read_constraints {mode corner} {
 
   quiet [file tail $sdc] [list read_sdc $sdc]
 
+  # Spare flip-flops have their clock tied low, so they alone may stand unclocked.
+  with_output_to_variable unclocked { check_setup -verbose -no_clock }
+  set spares 0
+  set others {}
+  foreach line [lrange [split [string trim $unclocked] "\n"] 1 end] {
+    set pin [string trim $line]
+    if {$pin eq ""} continue
+    if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne "" && [string match "$::env(SPARE_PREFIX)*" $pin]} {
+      incr spares
+    } else {
+      lappend others $pin
+    }
+  }
+  if {[llength $others]} {
+    found fail "[file tail $sdc]: check_setup: [llength $others] unclocked register pins, first: [lindex $others 0]"
+  } elseif {$spares} {
+    found note "[file tail $sdc]: $spares spare flip-flops unclocked, their clocks tied low"
+  }
   with_output_to_variable setup {
-    check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
   }
   if {[string trim $setup] ne ""} {
     found fail "[file tail $sdc]: check_setup: [lindex [split [string trim $setup] "\n"] 0]"

@@ -15,17 +15,18 @@ SPARE_TIE_PIN = L_LO
 SPARE_TIE_FANOUT = 8
 
 # REACH
-# Worst setup slack of a register at the slow corner in release 1.1's sign-off (run R009), less a
-# reserve, pays for the fix's gate levels and for the detour of two wires to the spares and back.
-SPARE_SLACK_NS = 1.129
+# A register's setup slack at the slow corner, less a reserve, pays for the fix's gate levels and
+# for the detour of two wires to the spares and back. The model gate is the slowest of those that
+# R23's patch used most, for the gates and for both legs. Beyond the cap its rise transition
+# passes 1.2 ns, which the model does not count, so a longer leg needs a spare buffer.
 SPARE_RESERVE_NS = 0.1
 SPARE_GATE_LEVELS = 2
-SPARE_REFERENCE_GATE = sg13g2_nand2_1
+SPARE_MODEL_GATE = sg13g2_nor3_1
 SPARE_REFERENCE_LOAD_PF = 0.0234
 SPARE_REFERENCE_SLEW_NS = 0.174
 SPARE_CAPACITANCE_SCALE = 1.12
-# Clusters are chosen to cover every register within the reach less the legalizer's spread.
-SPARE_REACH_UM = 230
+SPARE_REACH_CAP_UM = 300
+# Clusters are chosen to cover each register within its reach less the spread of a cluster's cells.
 SPARE_SPREAD_UM = 30
 
 # DENSITY

@@ -40,7 +40,6 @@ REGISTER_PATTERN = re.compile(r"sg13g2_s?dfr")
 BUFFER_PATTERN = re.compile(r"sg13g2_buf_\d+$")
 LANES = 8
 # Release 1.1 took about three repair buffers a lane besides the cells of its patch.
-R23_BUFFERS = 3
 
 
 def default_lefs():
@@ -566,10 +565,21 @@ def mix_reach(point, cells, mix):
     return farthest
 
 
-def check_spare_reach(check, design, masters, settings, clusters):
+def read_reach(path):
+    """Reach of each register in um, as the spare plan derived it from the register's slack."""
+    reach = {}
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) != 2:
+                sys.exit(f"check_floorplan: FAIL, cannot read '{line.strip()}' in {path}")
+            reach[words[0]] = float(words[1])
+    return reach
+
+
+def check_spare_reach(check, design, masters, settings, clusters, reach):
     prefix = settings["SPARE_PREFIX"]
     mix = read_mix(settings)
-    reach = float(settings["SPARE_REACH_UM"])
 
     # Cluster boxes
     placed = []
@@ -589,10 +599,16 @@ def check_spare_reach(check, design, masters, settings, clusters):
                         "the DEF has no registers or no placed spares"):
         return
 
+    unknown = [name for name in registers if name.replace("\\", "") not in reach]
+    if not check.expect(not unknown, f"a reach for each of {len(registers)} registers",
+                        f"{len(unknown)} registers have no reach, such as {', '.join(unknown[:3])}"):
+        return
+
     # Clusters are tried nearest box first, until no box is nearer than the best mix found.
-    worst, worst_name, beyond = 0.0, None, []
+    least, least_name, farthest, beyond = float("inf"), None, 0.0, []
     for name in registers:
         point = centre_of(design, masters, name)
+        limit = reach[name.replace("\\", "")]
         gaps = sorted((max(box[0] - point[0], 0, point[0] - box[2]) + max(box[1] - point[1], 0, point[1] - box[3]),
                        index) for index, (box, _) in enumerate(placed))
         best = float("inf")
@@ -600,14 +616,14 @@ def check_spare_reach(check, design, masters, settings, clusters):
             if gap >= best:
                 break
             best = min(best, mix_reach(point, placed[index][1], mix))
-        if best > reach:
-            beyond.append(name)
-        if best > worst or worst_name is None:
-            worst, worst_name = best, name
-    check.expect(not beyond, f"worst register {worst:.1f} um from a full spare mix ({worst_name}), "
-                             f"reach {reach:g} um",
-                 f"{len(beyond)} registers have no full spare mix within {reach:g} um, the worst "
-                 f"{worst_name} at {worst:.1f} um, such as {', '.join(beyond[:3])}")
+        if best > limit:
+            beyond.append(f"{name} at {best:.1f} um of {limit:g}")
+        farthest = max(farthest, best)
+        if limit - best < least:
+            least, least_name = limit - best, f"{name}, {best:.1f} um of {limit:g}"
+    check.expect(not beyond, f"every register within its reach of a full spare mix, the least margin "
+                             f"{least:.1f} um ({least_name}), the farthest {farthest:.1f} um",
+                 f"{len(beyond)} registers have no full spare mix within their reach, such as {', '.join(beyond[:3])}")
 
 
 def read_patch(path):
@@ -638,9 +654,8 @@ def unassigned(demands):
     return [demands[demand][0] for demand in range(len(demands)) if not take(demand, set())]
 
 
-def check_r23_cover(check, design, masters, settings, clusters, patch_path):
+def check_r23_cover(check, design, masters, settings, clusters, patch_path, reach):
     mix = read_mix(settings)
-    reach = float(settings["SPARE_REACH_UM"])
     patch = read_patch(patch_path)
     if not check.expect(patch, f"{len(patch)} cells in {patch_path}", f"{patch_path} names no cells"):
         return
@@ -651,8 +666,10 @@ def check_r23_cover(check, design, masters, settings, clusters, patch_path):
     def kind(master):
         return "buffer" if BUFFER_PATTERN.match(master) else master
 
-    # Each cell of the patch takes a spare of its master within reach of the register that it serves;
-    # the extra buffers may lie near either register of the lane.
+    # Each cell of the patch takes a spare of its master within reach of the register that it serves,
+    # and one cluster must hold all of a register's cells; the extra buffers may lie near either
+    # register of the lane.
+    cluster_of = {name: cluster for cluster, cells in clusters.items() for name in cells["spares"]}
     demands = []
     for lane in range(LANES):
         cells = [(master, near) for _, master, near in patch if lane_of(near) == lane]
@@ -663,26 +680,41 @@ def check_r23_cover(check, design, masters, settings, clusters, patch_path):
         if not check.expect(cells and not missing, f"lane {lane}: {len(cells)} patch cells, {len(registers)} registers",
                             absent):
             continue
+        missing = [near for near in registers if near.replace("\\", "") not in reach]
+        if not check.expect(not missing, f"lane {lane}: a reach for each patched register",
+                            f"lane {lane}: no reach for {', '.join(missing)}"):
+            continue
         within = {}
         for near in registers:
             point = centre_of(design, masters, plain_names[near])
-            within[near] = [name for name, centre in spares.items() if distance(centre, point) <= reach]
+            limit = reach[near.replace("\\", "")]
+            within[near] = [name for name, centre in spares.items() if distance(centre, point) <= limit]
+            wanted = collections.Counter(kind(master) for master, register in cells if register == near)
+            held = collections.defaultdict(collections.Counter)
+            for name in within[near]:
+                held[cluster_of[name]][kind(design["components"][name][0])] += 1
+            whole = sorted(cluster for cluster, counts in held.items()
+                           if all(counts[master] >= count for master, count in wanted.items()))
+            check.expect(whole, f"{near}: its {sum(wanted.values())} patch cells in one cluster within "
+                                f"{limit:g} um ({whole[0] if whole else ''})",
+                         f"{near}: no one cluster within {limit:g} um holds its patch cells "
+                         f"{dict(sorted(wanted.items()))}")
         anywhere = sorted(set().union(*within.values()))
         lane_demands = [(f"{master} for {near}", [name for name in within[near]
                                                   if kind(design["components"][name][0]) == kind(master)])
                         for master, near in cells]
         lane_demands += [("buffer", [name for name in anywhere
-                                     if kind(design["components"][name][0]) == "buffer"])] * R23_BUFFERS
+                                     if kind(design["components"][name][0]) == "buffer"])] * int(settings["SPARE_LANE_BUFFERS"])
         demands += lane_demands
 
         # Need and have by master
         need = collections.Counter(kind(master) for master, _ in cells)
-        need["buffer"] += R23_BUFFERS
+        need["buffer"] += int(settings["SPARE_LANE_BUFFERS"])
         have = collections.Counter(kind(design["components"][name][0]) for name in anywhere)
         figures = ", ".join(f"{master} {need[master]}/{have[master]}" for master in sorted(need))
         left = unassigned(lane_demands)
-        check.expect(not left, f"lane {lane} R23 cover within {reach:g} um, need/have: {figures}",
-                     f"lane {lane} is short of R23 cover within {reach:g} um: no spare for "
+        check.expect(not left, f"lane {lane} R23 cover within reach, need/have: {figures}",
+                     f"lane {lane} is short of R23 cover within reach: no spare for "
                      f"{', '.join(left)} (need/have: {figures})")
     left = unassigned(demands)
     check.expect(not left, f"R23 cover on all lanes at once: {len(demands)} cells on distinct spares",
@@ -698,13 +730,16 @@ def main():
     parser.add_argument("--cell-growth", type=float, default=1.0,
                         help="factor on the standard-cell area for what the later stages add")
     parser.add_argument("--spares", help="spare-cell settings; checks the spares and their reach")
+    parser.add_argument("--reach", help="reach of each register from the spare plan; needed with --spares")
     parser.add_argument("--r23-patch", help="release 1.1's patch; checks that the spares could make it again")
     parser.add_argument("-v", "--verbose", action="store_true", help="print what passed too")
     args = parser.parse_args()
     if args.r23_patch and not args.spares:
         parser.error("--r23-patch needs --spares")
+    if args.spares and not args.reach:
+        parser.error("--spares needs --reach")
 
-    for path in [args.def_file, args.config] + args.lef + [path for path in (args.spares, args.r23_patch) if path]:
+    for path in [args.def_file, args.config] + args.lef + [path for path in (args.spares, args.reach, args.r23_patch) if path]:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: FAIL, cannot read {path}")
     masters, sites = read_lefs(args.lef)
@@ -726,9 +761,10 @@ def main():
         check_scan(check, design, masters, settings, spare_settings["SPARE_PREFIX"])
         clusters, strays = spare_clusters(design, spare_settings["SPARE_PREFIX"])
         check_spare_cells(check, design, masters, spare_settings, clusters, strays)
-        check_spare_reach(check, design, masters, spare_settings, clusters)
+        reach = read_reach(args.reach)
+        check_spare_reach(check, design, masters, spare_settings, clusters, reach)
         if args.r23_patch:
-            check_r23_cover(check, design, masters, spare_settings, clusters, args.r23_patch)
+            check_r23_cover(check, design, masters, spare_settings, clusters, args.r23_patch, reach)
 
     if args.verbose:
         for line in check.passes:

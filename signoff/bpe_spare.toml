@@ -117,7 +117,8 @@ to_ns = "virus_end_ns"
 
 # RELEASE 1.1
 # The spares and their tie cells take the prefix spare_, and are the only cells and nets that the
-# netlist may add.
+# netlist may add. The spare flip-flops are new registers, so the clock tree lists them too,
+# though their clocks are tied low.
 [frozen]
 start = "build/eco/flow/bpe_eco.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline", "netlist"]
@@ -125,13 +126,14 @@ except = ["spare_*"]
 reason = "release 1.2 adds spare cells, with their tie cells, to release 1.1's routed database and changes nothing else"
 
 # SIZE OF THE INSERTION
-# Set from the plan before the first sign-off run: 53 clusters with 63 full mixes of 24 cells and
-# 494 tie cells, each driving one new tie net. The router may also move a neighbour of a tie net,
-# for which a fifth more nets is allowed. No cell of release 1.1 may move, change size or go.
+# Set from the plan: 62 clusters with 70 full mixes of 24 cells and 552 tie cells, 2,232 cells.
+# Sign-off counts each mix's spare flip-flop as a change of the clock tree and not as an added
+# cell, so 2,162 are added cells. Each tie cell drives one new net, and the router may also move
+# the 529 nets whose Metal2 runs over a new cell. No cell of release 1.1 may move, change size or go.
 [[goal]]
 figure = "cells_added"
-min = 2006
-max = 2006
+min = 2162
+max = 2162
 
 [[goal]]
 figure = "cells_removed"
@@ -147,4 +149,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 593
+max = 1081

@@ -46,7 +46,7 @@ def test_unreadable_input_fails():
 
 def run_spares(design, patch):
     return run_check("--def", CASES / design, "--config", CASES / "bad_config.mk", "--spares", CASES / "spare.mk",
-                     "--r23-patch", CASES / patch, "-v")
+                     "--reach", CASES / "reach.txt", "--r23-patch", CASES / patch, "-v")
 
 
 def lines_of(result, kind):
@@ -63,8 +63,8 @@ def test_good_spares_pass_every_spare_check():
         "every spare input tied to a sg13g2_tielo of the spares",
         "every spare output open",
         "no tie net has more than 8 loads",
-        "worst register 40.2 um from a full spare mix",
-        "lane 7 R23 cover within 100 um, need/have: buffer 3/12, sg13g2_nand2_1 2/8",
+        "every register within its reach of a full spare mix, the least margin 59.8 um",
+        "lane 7 R23 cover within reach, need/have: buffer 3/12, sg13g2_nand2_1 2/8",
         "R23 cover on all lanes at once: 40 cells on distinct spares",
     ]
     for text in expected:
@@ -93,7 +93,7 @@ def test_bad_spares_fail():
         "spare outputs drive a net, such as spare_c01_011/Q",
         "tie nets have more than 8 loads, such as spare_c00_tie1_l_lo (9)",
         "loads of the tie nets are no spare inputs, such as u_core.loose_q/RESET_B",
-        "1 registers have no full spare mix within 100 um, the worst u_core.far_q at 311.4 um",
+        "1 registers have no full spare mix within their reach, such as u_core.far_q at 311.4 um of 100",
     ]
     for text in expected:
         assert any(text in line for line in misses), f"no miss names '{text}':\n{result.stdout}"
@@ -105,7 +105,7 @@ def test_lane_short_of_r23_cover_fails():
     result = run_spares("spare_good.def", "r23_short.txt")
     assert result.returncode == 1
     misses = lines_of(result, "miss: ")
-    assert any(line.startswith("lane 6 is short of R23 cover within 100 um: no spare for sg13g2_a21oi_1 for "
+    assert any(line.startswith("lane 6 is short of R23 cover within reach: no spare for sg13g2_a21oi_1 for "
                                "g_lane[6].u_lane.u_hist_bist.pin_en") for line in misses), result.stdout
     assert not any(line.startswith("lane 5 ") for line in misses), result.stdout
 
@@ -116,3 +116,20 @@ def test_lanes_sharing_spares_fail_together():
     assert not any(line.startswith("lane ") for line in misses), result.stdout
     assert any(line.startswith("R23 on all lanes at once finds no distinct spare for 1 of 41 cells")
                for line in misses), result.stdout
+
+
+def test_patch_cells_split_over_clusters_fail():
+    result = run_check("--def", CASES / "spare_good.def", "--config", CASES / "bad_config.mk", "--spares", CASES / "spare.mk",
+                       "--reach", CASES / "reach_wide.txt", "--r23-patch", CASES / "r23_split.txt")
+    misses = lines_of(result, "miss: ")
+    assert any(line.startswith("g_lane[0].u_lane.u_hist_bist.pin_en$_SDFF_PP0_: no one cluster within 1000 um holds")
+               for line in misses), result.stdout
+    assert not any(line.startswith("lane 0 is short") for line in misses), result.stdout
+
+
+def test_register_without_reach_fails():
+    result = run_check("--def", CASES / "spare_good.def", "--config", CASES / "bad_config.mk", "--spares", CASES / "spare.mk",
+                       "--reach", CASES / "reach_missing.txt")
+    assert result.returncode == 1
+    assert any("registers have no reach, such as g_lane\\[3\\].u_lane.u_table_bist" in line
+               for line in lines_of(result, "miss: ")), result.stdout
