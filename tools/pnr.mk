@@ -239,7 +239,8 @@ PNR_OPEN = $(PNR_VIEWER) -no_splash -no_init -threads $(PNR_CORES) -exit
 
 # $(1) views folder, $(2) final GDS, $(3) final DEF, $(4) SPEF path before _slow.spef or _fast.spef,
 # $(5) final database, $(6) final netlist, $(7) workload of the testbench, $(8) sign-off
-# configuration, $(9) its output folder for the IR run, $(10) more options of the scan check
+# configuration, $(9) its output folder for the IR run, $(10) more options of the scan check,
+# $(11) the name prefix of spare cells
 define handoff_views
 	rm -rf $(1)
 	mkdir -p $(1)/simulation
@@ -275,7 +276,7 @@ define handoff_views
 	signoff run $(8) --only ir --out $(9)
 	python3 scripts/ir_map.py --out $(9) --pictures $(1) --tap-currents $(1)/bpe_taps.csv
 	VIEW_DIR=$(abspath $(1)) KIT_LEFS="$(PNR_LEFS)" SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
-		LOG_DIR=$(abspath $(1))/read_views READ_REPORT=$(abspath $(1))/read_views.txt \
+		SPARE_PREFIX="$(11)" LOG_DIR=$(abspath $(1))/read_views READ_REPORT=$(abspath $(1))/read_views.txt \
 		READ_THREADS=$(PNR_CORES) $(PNR_OPEN) $(abspath flow/read_views.tcl)
 	ls $(1)
 endef

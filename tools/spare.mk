@@ -24,8 +24,9 @@ spare_timed = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )
 .PHONY: spare-layout spare-final spare-timing
 
 # PLAN AND LAYOUT
-SPARE_LAYOUT_INPUTS = $(SPARE_START_DB) $(SPARE_START_DEF) $(ECO_FLOW)/patch.txt flow/spare.mk flow/eco.mk scripts/spare_plan.py \
-	scripts/check_released.py flow/spare_insert.tcl flow/global_route.tcl tools/spare.mk
+SPARE_LAYOUT_INPUTS = $(SPARE_START_DB) $(SPARE_START_DEF) $(ECO_FLOW)/patch.txt $(ECO_FLOW)/eco_slow.spef \
+	flow/spare.mk flow/eco.mk flow/register_slack.tcl scripts/spare_plan.py scripts/check_released.py \
+	flow/spare_insert.tcl flow/global_route.tcl tools/spare.mk
 SPARE_FINAL_INPUTS = $(SPARE_STAMPS)/layout.sum flow/report_stage.tcl flow/picture_spare.py
 
 spare-layout: $(SPARE_STAMPS)/layout.done
@@ -37,9 +38,14 @@ $(SPARE_STAMPS)/layout.sum: $(ECO_STAMPS)/final.done FORCE
 $(SPARE_STAMPS)/layout.done: $(SPARE_STAMPS)/layout.sum
 	rm -rf $(SPARE_RESULTS) $(SPARE_REPORTS) $(SPARE_FLOW)/logs $(SPARE_FLOW)/objects $(SPARE_TIMES) $(SPARE_STAMPS)/final.done
 	mkdir -p $(SPARE_RESULTS) $(SPARE_REPORTS)
+	CORNER_LIBS="$(PNR_SLOW_LIBS)" START_DB=$(SPARE_START_DB) RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl \
+		SPEF=$(ECO_FLOW)/eco_slow.spef DESIGN_SDC=$(abspath $(PNR_SDC)) SLACK_REPORT=$(SPARE_FLOW)/slack.txt \
+		$(SPARE_RUN) $(abspath flow/register_slack.tcl) > $(SPARE_FLOW)/slack.log 2>&1 || { tail -n 20 $(SPARE_FLOW)/slack.log; exit 1; }
+	grep '^registers:' $(SPARE_FLOW)/slack.log
 	python3 scripts/spare_plan.py --def $(SPARE_START_DEF) --lef $(PNR_LEFS) --liberty $(firstword $(PNR_SLOW_LIBS)) \
 		--rc $(PNR_PLATFORM)/setRC.tcl --settings flow/spare.mk --lane-patch $(ECO_FLOW)/patch.txt \
-		--plan $(SPARE_FLOW)/plan.txt --report $(SPARE_FLOW)/plan.json | tee $(SPARE_FLOW)/plan.log
+		--slacks $(SPARE_FLOW)/slack.txt --plan $(SPARE_FLOW)/plan.txt --report $(SPARE_FLOW)/plan.json \
+		--reach $(SPARE_FLOW)/reach.txt | tee $(SPARE_FLOW)/plan.log
 	$(call spare_timed,spare_insert,cd $(SPARE_FLOW) && SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
 		START_DB=$(SPARE_START_DB) RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl DESIGN_SDC=$(abspath $(PNR_SDC)) \
 		SPARE_PLAN=$(SPARE_FLOW)/plan.txt SPARE_NETS=$(SPARE_FLOW)/nets.txt \
@@ -102,4 +108,4 @@ SPARE_WORKLOAD = -I $(SPARE_SRC)/tb $(SPARE_SRC)/tb/bpe_tb.sv +test=workload +pe
 
 .PHONY: views-1.2
 views-1.2: $(SPARE_STAMPS)/final.done
-	$(call handoff_views,$(PNR_VIEWS_ROOT)/1.2,$(SPARE_FLOW)/bpe_spare.gds,$(SPARE_FLOW)/bpe_spare.def,$(SPARE_FLOW)/spare,$(SPARE_RESULTS)/6_final.odb,$(SPARE_FLOW)/bpe_spare.v,$(SPARE_WORKLOAD),$(SPARE_CONFIG),build/signoff/views_1.2,--spare-prefix $(SPARE_PREFIX))
+	$(call handoff_views,$(PNR_VIEWS_ROOT)/1.2,$(SPARE_FLOW)/bpe_spare.gds,$(SPARE_FLOW)/bpe_spare.def,$(SPARE_FLOW)/spare,$(SPARE_RESULTS)/6_final.odb,$(SPARE_FLOW)/bpe_spare.v,$(SPARE_WORKLOAD),$(SPARE_CONFIG),build/signoff/views_1.2,--spare-prefix $(SPARE_PREFIX),$(SPARE_PREFIX))
