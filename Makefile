@@ -37,16 +37,18 @@ check-floorplan: place
 # SIGN-OFF
 # Release 1.0, its ECO release 1.1 and release 1.2 with spare cells are each built, run whole and
 # checked by the project's own scripts. SIGNOFF_FLAGS can add --record. The Python modules of the
-# last steps are checked first.
+# last steps are checked first. The released configurations are never recorded again, so their
+# record check holds them to the committed figures.
 SIGNOFF_FLAGS ?=
+RELEASED_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
 ECO_CONFIG := signoff/bpe_eco.toml
 
 signoff: python-modules final eco-final spare-final
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe
+	signoff run $(SIGNOFF_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
 	python3 scripts/check_floorplan.py --def build/flow/bpe_final.def --config flow/config.mk
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_eco
+	signoff run $(ECO_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe_eco
 	$(MAKE) netsim NETSIM_NETLIST=$(ECO_DIR)/flow/bpe_eco.v NETSIM_DIR=$(ECO_DIR)/netsim
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/flow/bpe_eco.def --config flow/config.mk
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_eco IR_PICTURES=$(SIGNOFF_OUT)/bpe_eco

@@ -82,8 +82,12 @@ Each views target ends by reading every view the way the chip team will, in plai
 - The DEF is read with the kit's LEF files, and its pins, the netlist ports and the LEF pins must be the same names.
 - Each hand-off SDC is read on the netlist with the SPEF of its corner, followed by ``check_setup``, ``report_checks``, ``report_tns`` and ``report_worst_slack``.
 
-A read that fails or warns, an object that a constraint does not match, an unconstrained endpoint, a loaded net without parasitics or an input port with neither an input delay nor a bound fails ``make views``.
+A read that fails or warns, an object that a constraint does not match, an unconstrained endpoint, an unclocked register, a loaded net without parasitics or an input port with neither an input delay nor a bound fails the views target.
 The unused outputs of the histogram SRAMs (128 pins) drive nets without loads, which carry no parasitics, and ``rst_n`` and ``ring_rst_n`` have no input delay because ``set_max_delay`` bounds them.
+
+In release 1.2 the spare cells' outputs are open as well, and the 70 spare flip-flops have their clocks tied low, so ``check_setup`` lists them as unclocked.
+The read-back allows exactly those, by their prefix ``spare_``, and fails on any other unclocked register.
+The spares are described in the plan (Spare cells), and timing runs at the chip level should expect the same 70 unclocked registers.
 The GDS is not read back, since OpenROAD has no GDS reader, and only its header record is checked.
 The report lists each view with what was found, and the logs of the sessions are kept in ``read_views`` beside it.
 
