@@ -150,3 +150,16 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1081
+
+# PLANTED FAULTS
+# The patched testbench's reset run must still fail on release 1.0's BIST pin register, and its
+# coupled-cell BIST run must fail with every histogram's BIST read clock inverted.
+[[fault]]
+patch = "tests/faults/r23_unfixed.patch"
+build = "make spare-src"
+fails = "bench:run/test=mbist_reset"
+
+[[fault]]
+patch = "tests/faults/b_bist_clk_inverted.patch"
+build = "make spare-src"
+fails = "bench:run/test=mbist_fault,sram_fault=g_lane_5_.u_lane.u_hist,sram_fault_word=140,sram_fault_bit=6,sram_fault_"
