@@ -43,7 +43,7 @@ SIGNOFF_FLAGS ?=
 RELEASED_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
 ECO_CONFIG := signoff/bpe_eco.toml
 
-signoff: python-modules final eco-final spare-final
+signoff: python-modules final eco-final spare-final spare-src
 	signoff run $(SIGNOFF_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
 	python3 scripts/check_floorplan.py --def build/flow/bpe_final.def --config flow/config.mk
