@@ -107,5 +107,5 @@ spare-timing:
 SPARE_WORKLOAD = -I $(SPARE_SRC)/tb $(SPARE_SRC)/tb/bpe_tb.sv +test=workload +period_ns=8.316
 
 .PHONY: views-1.2
-views-1.2: $(SPARE_STAMPS)/final.done
+views-1.2: $(SPARE_STAMPS)/final.done spare-src
 	$(call handoff_views,$(PNR_VIEWS_ROOT)/1.2,$(SPARE_FLOW)/bpe_spare.gds,$(SPARE_FLOW)/bpe_spare.def,$(SPARE_FLOW)/spare,$(SPARE_RESULTS)/6_final.odb,$(SPARE_FLOW)/bpe_spare.v,$(SPARE_WORKLOAD),$(SPARE_CONFIG),build/signoff/views_1.2,--spare-prefix $(SPARE_PREFIX),$(SPARE_PREFIX))
