@@ -31,3 +31,19 @@ bpe_eco,setup_slack_ns,1.12929
 bpe_eco,synth_cells,32224
 bpe_eco,timed_endpoints,54285
 bpe_eco,wire_length_um,2.56675e+06
+bpe_spare,bench_track_cycles,1088
+bpe_spare,bench_virus_end_ns,90653
+bpe_spare,bench_virus_start_ns,27037
+bpe_spare,cell_area_um2,777155
+bpe_spare,core_area_um2,3.56308e+06
+bpe_spare,die_area_um2,3.6452e+06
+bpe_spare,excepted_endpoints,4018
+bpe_spare,exceptions,15
+bpe_spare,hold_slack_ns,0.077792
+bpe_spare,max_delays_ns,48.316
+bpe_spare,period_ns,8.316
+bpe_spare,power_mw,93.1234
+bpe_spare,setup_slack_ns,1.12885
+bpe_spare,synth_cells,32224
+bpe_spare,timed_endpoints,54285
+bpe_spare,wire_length_um,2.59115e+06
