@@ -97,3 +97,31 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 753,335 (1.1)
      - ``r009_release_1_1.rst``
+   * - R010
+     - clean checkout: releases 1.0 and 1.1 signed off (PASS), then stopped at release 1.2's sign-off, whose patched sources make signoff did not build
+     - +1.129 (slow), +3.291 (fast)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 753,335 (1.1)
+     - ``r012_release_1_2.rst``
+   * - R011
+     - clean checkout of 62e4604: cut off when its machine was shut down, before the views of 1.2; its build folder and logs were lost, so no figure of it is recorded
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r012_release_1_2.rst``
+   * - R012
+     - clean checkout: releases 1.0, 1.1 and 1.2 to GDS, all three whole sign-off runs, views of 1.2, release of 1.2
+     - +1.129 (slow), +3.291 (fast)
+     - 0
+     - +0.078 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 777,155 (1.2)
+     - ``r012_release_1_2.rst``
+
