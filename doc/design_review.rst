@@ -153,7 +153,7 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - The first spare plan took one reach of 230 um for every register, derived with ``sg13g2_nand2_1``, the fastest gate of the mix. With ``sg13g2_nor3_1``, which R23's patch used most, the same formula gives 94 um, and for 63 registers a two-level ``nor3`` fix at their nearest full mix cost more than their slack (``g_lane[2].u_lane.table_word[17]``: 1.31 ns against 1.163 ns).
      - high
      - Each register's reach now follows from its own slack with ``sg13g2_nor3_1`` for both gate levels and both legs, capped at 300 um where the model gate's transition passes 1.2 ns. Gates weaker than the model drive only nets inside their cluster.
-     - ``scripts/spare_plan.py`` and the floorplan check's reach rule with each register's reach; run R010
+     - ``scripts/spare_plan.py`` and the floorplan check's reach rule with each register's reach; run R012
    * - R29
      - The first plan counted R23's cells by type over all spares in reach of either of a lane's registers, so lane 7's histogram register took its third ``nor3`` from a cluster 355 um from the others, whose chain of legs missed the budget by 0.6 ns. R23's trunk buffers, on ``bist_en`` and two other nets that cross the die, were also counted as three buffers in each lane.
      - high
@@ -173,4 +173,4 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - The reach came from sign-off's slack (1.129 ns) while the flow's timing of the same layout reads 1.124 ns, which derives 228.5 um against the 230 um used; the mix count and the median spread were also misstated.
      - low
      - The slacks now come from the flow's own extracted timing of release 1.1, read when the plan is made, and the figures are those of the plan's report.
-     - run R010
+     - run R012

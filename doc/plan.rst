@@ -280,7 +280,7 @@ There are 70 mixes, 1,680 spares and 552 tie cells, 2,232 cells in all.
 The spares are 5.5% of the block's 30,756 logic cells, and all 2,232 cells take 23,819 um2, 3.2% of the placed standard-cell area.
 The least margin between a register's reach and its nearest full mix is 2.9 um, the farthest full mix from any register lies 289 um away, and the widest cluster spreads 50 um from its site (the median is 29 um).
 Metal2 of 529 routed nets runs over a spare or tie cell, so that the router may move them for the new pins, and the sign-off goal on rerouted nets allows those and the 552 new tie nets.
-These figures are those of run R010 and follow from the database, so a new release 1.1 layout would move them.
+These figures are those of run R012 and follow from the database, so a new release 1.1 layout would move them.
 
 R23's fix in one lane would need that lane's part of the patch, two to four gates for each of its two ``pin_en`` registers, and three buffers.
 A fix for one register is built in one cluster, so that only the two legs are long.
