@@ -10,6 +10,50 @@ The block is one flat level with 16 SRAMs (a 512x32 table and a 256x16 histogram
 The picture shows the routed block by unit, with the macros labelled by lane; `doc/layout_grid.png` shows the supply grid over it.
 Both come from run R007 (release 1.0).
 Release 1.1 adds 71 cells to that layout and moves none, so it looks the same at this scale; `doc/eco_region.png` (run R009) shows the patched cells beside lane 5's BIST pin registers.
+Release 1.2 adds spare cells in free sites of 1.1's layout, and `doc/spare_clusters.png` (run R012) shows their clusters over it.
+
+## Release 1.2
+
+Release 1.2 is commit 62e4604, judged by run R012 from a clean checkout (`runs/r012_release_1_2.rst`).
+It adds spare cells to release 1.1's routed database, so that a fix found after the base layers are made can be made in metal alone, without a new set of base masks.
+Release 1.1's RTL and function are unchanged, and no cell of 1.1 moved, changed size or went.
+
+- 62 clusters of spares stand where the logic is: 70 full mixes of 24 gates, buffers, a scan flip-flop and a tie-high cell, with 552 tie-low cells that tie every spare input. Their outputs are open, and none joins the clock tree, the scan chains or the reset trees.
+- Each register's distance to a full mix is bounded by a reach that its own setup slack allows for a two-gate fix and the wires to the spares and back (93 to 300 um), and the cells that R23's fix put into each lane fit into one cluster in reach of each register (`doc/plan.rst`, Spare cells).
+- `tools/spare.mk` and `flow/spare_insert.tcl` place them into free sites, away from routed Metal2 where they can, and route only the tie nets. `signoff/bpe_spare.toml` keeps 1.1's ports, clock tree, placement, pins, pin order, outline and netlist, with the spares as the only exception.
+- The testbench of 1.2 (`eco/spare/tb.patch`) adds a BIST run with a coupled SRAM cell that only March C-'s last read element sees, which catches mutant 17 (an inverted BIST read clock).
+
+The metal-only ECO stage that would use the spares is planned (`doc/plan.rst`, Use) but does not exist yet.
+
+`make signoff` gave `SIGNOFF PASS bpe: 30 passed` for release 1.0 and `SIGNOFF PASS bpe_eco: 32 passed` for release 1.1, both held by `record` to their released figures, and `SIGNOFF PASS bpe_spare: 31 passed; not applicable: rebuilt, levels, record` for release 1.2.
+`signoff run signoff/bpe_spare.toml --release` then gave `SIGNOFF PASS bpe_spare: 32 passed; not applicable: rebuilt, levels`, with `record` holding every figure to the one that the run wrote, and `make views` built and read back 1.2's hand-off.
+Release 1.2 is therefore signed off at every target of release 1.0.
+Our own scripts passed on all three: scan chains (with the 70 spare flip-flops reported by prefix and not stitched), four-state and BIST netlist simulations, floorplan check with the spares' reach and R23's cover in each lane, drop at clock-tree cells and skew.
+The figures of release 1.2 against release 1.1 (both from R012):
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| setup, func and mbist, slow / fast | +1.129 / +3.291 ns | +1.129 / +3.291 ns |
+| setup, shift, slow / fast | +15.76 / +20.71 ns | +15.75 / +20.71 ns |
+| hold, every mode, slow / fast | +0.231 / +0.078 ns | +0.231 / +0.078 ns |
+| static IR drop, worst rail, at the virus's power | 0.52% (93.1 mW) | 0.52% (93.1 mW) |
+| IR drop at clock-tree cells, own script | 0.52% | 0.52% |
+| clock skew, clk, slow / typical / fast, own script | 0.281 / 0.182 / 0.129 ns | 0.281 / 0.182 / 0.129 ns |
+| cells placed, standard-cell area | 40,312, 753,335 um2 | 42,544, 777,155 um2 |
+| utilization | 51.96% | 52.63% |
+| spares: cells added (goal exactly 2,162) | | 2,162, and 70 spare flip-flops counted under the clock tree |
+| spares: cells removed, moved, resized (goal 0) | | 0, 0, 0 |
+| spares: nets rerouted (goal at most 1,081) | | 726: 552 tie nets and 174 of release 1.1 |
+| DRC and LVS | clean | clean |
+| testbench mutants, all / control | 27 of 30 / 17 of 20 | 28 of 30 / 17 of 20 |
+
+Closed by release 1.2: mutant 17, the kit's SRAM models for the 1.2 testbench (all twelve runs passed once with them), the layout settings that stood in `tools/` (now in `flow/eco.mk` and `flow/config.mk`), `make views` building the newest release, and review findings R28, R29 (in part) and R32.
+Open at release 1.2:
+
+- No trial has routed and timed a metal-only form of R23 through the spares. R23 also buffered the sequencer's `bist_en` and two other die-wide nets, and the lane rule does not cover those trunk buffers (R29).
+- The rules for using a spare flip-flop (clock from a leaf net of its own domain with room, a new name, stitching into a chain) belong to the metal-only stage and are untested (R30, R31).
+- The kit's SRAM models take no fault, so the three BIST fault runs were checked with them only for a passing BIST.
+- As before, no `[[rebuilt]]` entry compares the hand-off views with committed copies.
 
 ## Release 1.1
 
@@ -100,13 +144,14 @@ The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, release 1.1's sources and testbench (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 and 1.2 (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
-| `make signoff RUN=name` | for release 1.0 and then for release 1.1: the layout to GDS, the whole sign-off run (`SIGNOFF_FLAGS=--record` records it), the netlist simulations, the floorplan check, the drop at clock-tree cells, the IR maps and the skew; `RUN` names the run in the pictures. It first checks the Python modules that its last steps need |
+| `make signoff RUN=name` | for releases 1.0, 1.1 and 1.2 in turn: the layout to GDS, the whole sign-off run, the netlist simulations, the floorplan check, the drop at clock-tree cells, the IR maps and the skew; `RUN` names the run in the pictures. `SIGNOFF_FLAGS=--record` records release 1.2's figures, while 1.0 and 1.1 are held to theirs. It first checks the Python modules that its last steps need |
 | `make eco-src`, `eco-synth`, `eco-layout`, `eco-final` | release 1.1: the patched copies of RTL and testbench in `build/eco/src`, their synthesis, the patch placed and routed into release 1.0's final database, and the flow's final steps on it (`tools/eco.mk`) |
+| `make spare-src`, `spare-layout`, `spare-final` | release 1.2: the patched testbench in `build/spare/src`, the spare plan and its cells placed and tied in release 1.1's final database, and the flow's final steps on it (`tools/spare.mk`) |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make views-eco` | release 1.1's hand-off in `build/views_eco`, as `make views` builds 1.0's |
-| `make views` | release 1.0's hand-off in `build/views`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
+| `make views` | the hand-off of the newest signed-off release, 1.2, in `build/views/1.2`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
+| `make views-1.0`, `views-1.1`, `views-1.2` | the hand-off of one release in `build/views/RELEASE` |
 
 The tools behind each step, their versions and their settings are in `tools/README.rst`.
 The build needs the machine's sign-off command (`signoff`), the synthesis, place-and-route, simulation and equivalence tools named there, OpenROAD-flow-scripts with its `ihp-sg13g2` platform, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, and Python 3 with pytest and matplotlib, and KLayout's Python module (`$PYTHON_EXE`) for the pictures.
@@ -116,17 +161,17 @@ Build results go to `build/`, which may be a link to a folder elsewhere.
 
 | Path | Contents |
 |---|---|
-| `doc/plan.rst` | the plan: units, sizing, floorplan, clocks, budgets, power grid |
+| `doc/plan.rst` | the plan: units, sizing, floorplan, clocks, budgets, power grid, spare cells |
 | `doc/interface.rst` | the interface specification: ports, words, arithmetic, timing, resets, BIST, ring |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for chip integration |
 | `rtl/` | the RTL of release 1.0, one module per file (`rtl/files.f`), locked |
-| `eco/` | release 1.1's changes to the RTL and the testbench, as patches that `make eco-src` applies to copies |
+| `eco/` | release 1.1's changes to the RTL and the testbench, and in `eco/spare/` release 1.2's to the testbench, as patches that `make eco-src` and `make spare-src` apply to copies |
 | `tb/` | the self-checking testbench of the top level and its SRAM models (`tb/README.rst`) |
 | `model/` | the Python reference model and the generator of the testbench's replay case |
-| `tests/` | model tests, the floorplan check's and the ECO patch script's tests, netlist simulations, the cases they read, and the fault that release 1.1's sign-off plants (`tests/faults`) |
+| `tests/` | model tests, the tests of the floorplan, scan, ECO patch and moved-cell scripts, netlist simulations, the cases they read, and the faults that sign-off plants (`tests/faults`) |
 | `constraints/` | constraints for the modes func, mbist and shift |
-| `flow/` | flow settings, floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, picture and hand-off scripts |
-| `signoff/` | the sign-off configurations of release 1.0 (`bpe.toml`) and 1.1 (`bpe_eco.toml`) and the specification's limits |
+| `flow/` | flow settings, floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, spare-cell, picture and hand-off scripts |
+| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | make includes, scripts and notes for the synthesis, place-and-route, simulation and equivalence tools |
