@@ -5,6 +5,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/bpe.toml
 SIGNOFF_OUT := build/signoff
 
+include flow/timing.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
@@ -70,7 +71,9 @@ SKEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ir-clock:
 	python3 scripts/ir_clock_cells.py --out $(SIGNOFF_RUN)
 
-IR_PICTURES ?= doc
+# The IR maps go into the sign-off run's folder, so a sign-off leaves the checkout as it was. A
+# picture is committed by hand, from the run that a record names.
+IR_PICTURES ?= $(SIGNOFF_RUN)
 
 ir-maps:
 	python3 scripts/ir_map.py --out $(SIGNOFF_RUN) --pictures $(IR_PICTURES)
@@ -144,3 +147,66 @@ function-spare: spare-src
 	signoff run $(SPARE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_spare
 
 include tools/spare.mk
+
+# SIX-LANE DERIVATIVE bpe6
+# Release 1.2's function built with LANES = 6, with its own outline and layout. Its RTL, testbench
+# and design.json are release 1.2's copies with the patches of eco/bpe6/ applied after 1.2's, in
+# build/bpe6/src; its flow settings are flow/bpe6.mk and its layout lies in build/bpe6/flow.
+BPE6_DIR := build/bpe6
+BPE6_SRC := $(BPE6_DIR)/src
+BPE6_PATCHES := $(SPARE_PATCHES) $(sort $(wildcard eco/bpe6/*.patch))
+BPE6_SRC_STAMP = $(shell python3 scripts/stamp.py $(BPE6_DIR)/src.sum $(BPE6_PATCHES) design.json rtl/files.f \
+	$(SYNTH_RTL) $(wildcard tb/*.sv tb/models/*.sv))
+BPE6_CONFIG := signoff/bpe6.toml
+BPE6_SETTINGS := flow/bpe6.mk
+
+.PHONY: bpe6-src bpe6-synth function-bpe6
+bpe6-src: $(BPE6_SRC)/design.json
+
+$(BPE6_SRC)/design.json: $(BPE6_SRC_STAMP)
+	$(call patched_copy,$(BPE6_SRC),$(BPE6_PATCHES))
+
+bpe6-synth: bpe6-src
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(BPE6_DIR)/synth SYNTH_SOURCES=$(BPE6_SRC)/rtl/files.f \
+		SYNTH_PARAMETERS=LANES=6
+
+function-bpe6: bpe6-src
+	signoff run $(BPE6_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_bpe6
+
+# The derivative's layout, by the same flow and scripts as release 1.0's, driven by its settings.
+BPE6_FLOW := $(BPE6_DIR)/flow
+BPE6_PNR = PNR_BUILD=$(BPE6_FLOW) PNR_NETLIST=$(BPE6_DIR)/synth/bpe.v PNR_CONFIG=$(BPE6_SETTINGS)
+BPE6_STAGES := floorplan place picture cts route eco final
+
+.PHONY: $(addprefix bpe6-,$(BPE6_STAGES))
+$(addprefix bpe6-,$(BPE6_STAGES)): bpe6-synth
+	$(MAKE) --no-print-directory $(patsubst bpe6-%,%,$@) $(BPE6_PNR)
+
+# The derivative's checks after placement, as release 1.0's. Placement, the trees and hold repair
+# added 5.2% to its placed cell area in run R014 (590,507 to 621,045 um2).
+.PHONY: bpe6-equiv bpe6-early bpe6-check-floorplan
+bpe6-equiv: bpe6-place
+	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(BPE6_DIR)/synth SYNTH_SOURCES=$(BPE6_SRC)/rtl/files.f \
+		SYNTH_PARAMETERS=LANES=6 EQUIV_NETLIST=$(BPE6_FLOW)/bpe_placed.v EQUIV_NAME=bpe6_placed
+
+bpe6-early: bpe6-place
+	signoff run $(BPE6_CONFIG) --early $(BPE6_FLOW)/bpe_placed.def --out $(SIGNOFF_OUT)/early_bpe6
+
+bpe6-check-floorplan: bpe6-place
+	python3 scripts/check_floorplan.py --def $(BPE6_FLOW)/bpe_placed.def --config $(BPE6_SETTINGS) --lanes 6 \
+		--cell-growth 1.052
+
+# Spare cells on the derivative's routed database, by release 1.2's plan and stage. R23's fix is
+# in the derivative's RTL, so no lane patch is given and only the reach rule holds.
+BPE6_FINAL_DIR := $(abspath $(BPE6_FLOW))
+BPE6_SPARE_DIR := $(BPE6_DIR)/spare
+BPE6_SPARE_FLOW := $(BPE6_SPARE_DIR)/flow
+BPE6_SPARE = SPARE_DIR=$(BPE6_SPARE_DIR) SPARE_START_DB=$(BPE6_FINAL_DIR)/results/ihp-sg13g2/bpe/base/6_final.odb \
+	SPARE_START_DEF=$(BPE6_FINAL_DIR)/bpe_final.def SPARE_START_SPEF=$(BPE6_FINAL_DIR)/eco_slow.spef \
+	SPARE_START_SDC=$(BPE6_FINAL_DIR)/results/ihp-sg13g2/bpe/base/6_final.sdc \
+	SPARE_START_DONE=$(BPE6_FINAL_DIR)/stamps/final.done SPARE_NETLIST=$(BPE6_DIR)/synth/bpe.v \
+	SPARE_SETTINGS=$(BPE6_SETTINGS) SPARE_LANE_PATCH=
+
+.PHONY: bpe6-spare
+bpe6-spare: bpe6-final
+	$(MAKE) --no-print-directory spare-final $(BPE6_SPARE)

@@ -2,6 +2,7 @@
 import argparse
 import collections
 import math
+import os
 import re
 import sys
 
@@ -21,6 +22,8 @@ TABLE = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 HISTOGRAM = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 COLUMN = 420.0
 CHANNEL_MINIMUM = {"A": 40.0, "P": 120.0, "B": 40.0}
+# Channels between the columns of a half, from west to east. The pass-through bus takes P.
+CHANNELS = {4: "APB", 3: "AP"}
 KEEPOUT = 10.0
 PIN_CLEARANCE = 10.0        # from a macro corner to the first pin
 
@@ -140,9 +143,12 @@ def build(args):
     if not cells:
         sys.exit(f"floorplan: no cell of the LEF libraries found in {args.netlist}")
     masters = collections.Counter(master for master, _, _ in cells)
-    for macro, expected in ((TABLE, 8), (HISTOGRAM, 8)):
-        if masters[macro] != expected:
-            sys.exit(f"floorplan: {masters[macro]} instances of {macro}, expected {expected}")
+    lanes = masters[TABLE]
+    if masters[HISTOGRAM] != lanes or lanes // 2 not in CHANNELS or lanes % 2:
+        sys.exit(f"floorplan: {masters[TABLE]} tables and {masters[HISTOGRAM]} histograms, expected "
+                 f"one of each for 6 or 8 lanes")
+    columns = lanes // 2
+    names = CHANNELS[columns]
 
     # AREA
     labels = label_lanes(cells)
@@ -156,7 +162,7 @@ def build(args):
             continue
         synth_area += width * height
         twin_width, twin_height = sizes[scan_twin(master, sizes)]
-        group = "spine" if label in (None, SPINE) else ("north" if label < 4 else "south")
+        group = "spine" if label in (None, SPINE) else ("north" if label < columns else "south")
         area[group] += twin_width * twin_height
     cell_area = sum(area.values())
 
@@ -175,15 +181,19 @@ def build(args):
                  f"outside {UTILIZATION_BAND[0]:g}% to {UTILIZATION_BAND[1]:g}%")
 
     # COLUMNS AND CHANNELS
-    spare = core_width - 4 * COLUMN - sum(CHANNEL_MINIMUM.values())
+    spare = core_width - columns * COLUMN - sum(CHANNEL_MINIMUM[name] for name in names)
     if spare < 0:
-        sys.exit(f"floorplan: core width {core_width:.2f} um leaves no room for four columns and "
+        sys.exit(f"floorplan: core width {core_width:.2f} um leaves no room for {columns} columns and "
                  f"the narrowest channels; the lane rows must be redrawn")
-    channel = {name: snap(width + spare / 3, SITE_WIDTH, math.floor)
-               for name, width in CHANNEL_MINIMUM.items()}
-    channel["P"] = core_width - 4 * COLUMN - channel["A"] - channel["B"]
-    column_x = [core[0], core[0] + COLUMN + channel["A"],
-                core[2] - 2 * COLUMN - channel["B"], core[2] - COLUMN]
+    channel = {name: snap(CHANNEL_MINIMUM[name] + spare / len(names), SITE_WIDTH, math.floor)
+               for name in names}
+    channel["P"] = core_width - columns * COLUMN - sum(channel[name] for name in names if name != "P")
+    # Columns west of P start at the core's west edge, those east of it end at its east edge.
+    p_gap = names.index("P")
+    column_x = [core[0] + sum(COLUMN + channel[name] for name in names[:column])
+                for column in range(p_gap + 1)]
+    column_x += [core[2] - COLUMN - sum(COLUMN + channel[name] for name in names[gap + 1:])
+                 for gap in range(p_gap, len(names))]
 
     # ROWS
     table_width, table_height = sizes[TABLE]
@@ -210,15 +220,16 @@ def build(args):
 
     # MACROS
     # North to south: histograms R0, band N, tables MX, spine, tables R0, band S, histograms MX.
+    # Each half holds lanes 0 to half - 1 (north) or the rest (south), one column a lane.
     rows = [("hist", "north", "R0", "hist_north", hist_width, hist_height, "bottom"),
             ("table", "north", "MX", "table_north", table_width, table_height, "top"),
             ("table", "south", "R0", "table_south", table_width, table_height, "bottom"),
             ("hist", "south", "MX", "hist_south", hist_width, hist_height, "top")]
     macros, keepouts = [], []
     for kind, half, orient, row, width, height, pin_edge in rows:
-        for column in range(4):
-            lane = column + (0 if half == "north" else 4)
-            x = column_x[column] if column < 2 else column_x[column] + COLUMN - width
+        for column in range(columns):
+            lane = column + (0 if half == "north" else columns)
+            x = column_x[column] if column <= p_gap else column_x[column] + COLUMN - width
             y = row_y[row]
             macros.append((kind, lane, grid(x), grid(y), orient, grid(x + width), grid(y + height)))
             if pin_edge == "bottom":
@@ -230,9 +241,9 @@ def build(args):
     # pass-through stages sit at its two ends.
     soft = []
     for kind, half, orient, row, width, height, pin_edge in rows:
-        row_macros = sorted((m for m in macros if m[0] == kind and (m[1] < 4) == (half == "north")),
+        row_macros = sorted((m for m in macros if m[0] == kind and (m[1] < columns) == (half == "north")),
                             key=lambda m: m[2])
-        for gap, name in zip(range(3), "APB"):
+        for gap, name in enumerate(names):
             if name == "P" and kind == "hist":
                 continue
             left, right = row_macros[gap][5], row_macros[gap + 1][2]
@@ -241,12 +252,13 @@ def build(args):
     # PASS-THROUGH STAGES
     # The first stage fills the top of channel P and the second its bottom, so that the
     # run across the die between them has a whole cycle.
-    hist_row = sorted((m for m in macros if m[0] == "hist" and m[1] < 4), key=lambda m: m[2])
-    passthrough = {"first": (hist_row[1][5], row_y["hist_north"], hist_row[2][2], core[3]),
-                   "second": (hist_row[1][5], core[1], hist_row[2][2], grid(core[1] + hist_height))}
+    hist_row = sorted((m for m in macros if m[0] == "hist" and m[1] < columns), key=lambda m: m[2])
+    p_west, p_east = hist_row[p_gap][5], hist_row[p_gap + 1][2]
+    passthrough = {"first": (p_west, row_y["hist_north"], p_east, core[3]),
+                   "second": (p_west, core[1], p_east, grid(core[1] + hist_height))}
 
     # PINS
-    channel_p = (hist_row[1][5] + PIN_CLEARANCE, hist_row[2][2] - PIN_CLEARANCE)
+    channel_p = (p_west + PIN_CLEARANCE, p_east - PIN_CLEARANCE)
     spine_span = (spine_low + PIN_CLEARANCE, spine_high - PIN_CLEARANCE)
     pins = [("west", spine_span, WEST_PINS), ("east", spine_span, EAST_PINS),
             ("north", channel_p, NORTH_PINS), ("south", channel_p, SOUTH_PINS)]
@@ -273,19 +285,29 @@ def build(args):
         vdd = grid(snap(centre - PAIR_GAP / 2 - width, MANUFACTURING_GRID))
         straps.append((vdd, width, taps.get(k, "")))
 
-    return dict(die=die, core=core, utilization=utilization, cell_area=cell_area, synth_area=synth_area, macro_area=macro_area,
+    return dict(lanes=lanes, die=die, core=core, utilization=utilization, cell_area=cell_area, synth_area=synth_area, macro_area=macro_area,
                 area=area, channel=channel, column_x=column_x, spine=(spine_low, spine_high),
                 band_north=band_north, band_south=band_south, macros=macros, keepouts=keepouts,
                 soft=soft, passthrough=passthrough, pins=pins, straps=straps, cells=len(cells))
 
 
+# Settings files of the flow, each with the files that it includes ahead of its own lines. An
+# include names a file beside the including one.
+INCLUDE = re.compile(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$")
+
+
 def read_settings(path):
     settings = {}
     with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+        text = config.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        included = INCLUDE.match(line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -321,19 +343,20 @@ def report(plan):
     die, core = plan["die"], plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = plan["cell_area"] + plan["macro_area"]
+    columns = plan["lanes"] // 2
     lines = [
         f"netlist cells           {plan['cells']}",
         f"cell area, synthesized  {plan['synth_area']:.0f} um2",
         f"cell area, scan flops   {plan['cell_area']:.0f} um2 (spine {plan['area']['spine']:.0f}, "
-        f"lanes 0-3 {plan['area']['north']:.0f}, lanes 4-7 {plan['area']['south']:.0f})",
+        f"lanes 0-{columns - 1} {plan['area']['north']:.0f}, lanes {columns}-{2 * columns - 1} "
+        f"{plan['area']['south']:.0f})",
         f"macro area              {plan['macro_area']:.0f} um2",
         f"die                     {die[2]:.2f} x {die[3]:.2f} um, ratio {die[2] / die[3]:.4f}",
         f"core                    {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area:.0f} um2",
         f"utilization, scan flops {100 * used / core_area:.2f} %",
         f"utilization, routed     {plan['utilization']:.2f} % (estimate, {UTILIZATION_BAND[0]:g} to "
         f"{UTILIZATION_BAND[1]:g} allowed)",
-        f"channels A, P, B        {plan['channel']['A']:.2f}, {plan['channel']['P']:.2f}, "
-        f"{plan['channel']['B']:.2f} um",
+        f"{'channels ' + ', '.join(plan['channel']):23} {', '.join(f'{width:.2f}' for width in plan['channel'].values())} um",
         f"band N, spine, band S   {plan['band_north']:.2f}, {plan['spine'][1] - plan['spine'][0]:.2f}, "
         f"{plan['band_south']:.2f} um",
     ]

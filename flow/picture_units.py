@@ -23,6 +23,7 @@ UNITS = [("north", "lanes 0-3", 0x2f6fd0),
          ("passthrough", "pass-through", 0xd7263d),
          ("other", "other", 0x9a9a9a)]
 LANE = re.compile(r"^g_lane\[(\d+)\]\.")
+# The north half holds the lower half of the lanes, which the macros' names give.
 LANES_NORTH = 4
 HIERARCHY = [(re.compile(r"^u_peak\."), "peak"),
              (re.compile(r"^u_passthrough\."), "passthrough"),
@@ -172,6 +173,16 @@ def read_def(path, macros):
 
 
 # UNIT ASSIGNMENT
+
+def split_lanes(blocks):
+    global LANES_NORTH
+    lanes = {int(match.group(1)) for match in (LANE.match(block["name"]) for block in blocks) if match}
+    if not lanes or lanes != set(range(len(lanes))) or len(lanes) % 2:
+        sys.exit(f"picture: the macros name lanes {sorted(lanes)}, not an even count from 0")
+    LANES_NORTH = len(lanes) // 2
+    UNITS[0] = ("north", f"lanes 0-{LANES_NORTH - 1}", UNITS[0][2])
+    UNITS[1] = ("south", f"lanes {LANES_NORTH}-{len(lanes) - 1}", UNITS[1][2])
+
 
 def unit_of_name(name):
     match = LANE.match(name)
@@ -510,6 +521,7 @@ def main():
     for layer, net, legend, _, _ in GRID_LAYERS:
         if not any(wire["layer"] == layer and net in (None, wire["net"]) for wire in wires):
             sys.exit(f"picture: {args.def_file} holds no {legend} wires")
+    split_lanes(blocks)
     by_name, by_nets = assign_units(blocks + standard, nets)
     print(unit_table(standard, by_name[len(blocks):], by_nets[len(blocks):]))
 

@@ -5,7 +5,7 @@ read_db $::env(STAGE_DB)
 source $::env(RC_SCRIPT)
 
 # PARASITICS
-# Routed wires are extracted and their capacitance is scaled to the corner (1.12 slow, 0.88 fast),
+# Routed wires are extracted and their capacitance is scaled to the corner (flow/timing.mk),
 # the spread of the kit's other rule sets, as sign-off does with the nominal rules.
 if {$::env(PARASITICS) eq "extracted"} {
   define_process_corner -ext_model_index 0 X

@@ -12,7 +12,7 @@ UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0     # points
 FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 KEEPOUT_DEPTH = (9.0, 11.0)     # um along each macro pin edge
-CENTRE_SPAN = 0.1               # north and south pins within this share of the width from the middle
+CENTRE_SPAN = 0.1               # at 8 lanes, north and south pins within this share of the width from the middle
 TAP_WIDTH = 30.0
 MANUFACTURING_GRID = 0.005
 NORTH_TAPS = (1 / 6, 1 / 2, 5 / 6)
@@ -172,11 +172,20 @@ def parse_section(design, section, body):
             design["layers"].update(re.findall(r"(?:NEW|ROUTED|FIXED|COVER) (\w+) ", statement))
 
 
+# Settings files of the flow, each with the files that it includes ahead of its own lines. An
+# include names a file beside the including one.
+INCLUDE = re.compile(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$")
+
+
 def read_settings(path):
     settings = {}
     with open(path) as config:
         text = config.read().replace("\\\n", " ")
     for line in text.splitlines():
+        included = INCLUDE.match(line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -203,9 +212,14 @@ def lane_of(name):
     return int(match.group(1)) if match else None
 
 
-def check_outline(check, design, masters, sites, cell_growth):
+def check_outline(check, design, masters, sites, cell_growth, settings):
     dbu = design["dbu"]
     die = design["die"]
+    outline = settings.get("DIE_AREA", "").split()
+    if check.expect(len(outline) == 4, "DIE_AREA set", "the flow settings give no DIE_AREA of four numbers"):
+        want = tuple(round(float(value) * dbu) for value in outline)
+        check.expect(tuple(die) == want, f"die {(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um "
+                     f"as set", f"the die {tuple(v / dbu for v in die)} is not DIE_AREA {outline}")
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     check.expect(abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE,
                  f"outline ratio {ratio:.4f}",
@@ -239,22 +253,23 @@ def check_outline(check, design, masters, sites, cell_growth):
     return core
 
 
-def check_macros(check, design, masters, core):
+def check_macros(check, design, masters, core, lanes):
     dbu = design["dbu"]
+    half = lanes // 2
     macros = {(master, lane_of(name)): (name, place)
               for name, (master, place) in design["components"].items() if master in (TABLE, HISTOGRAM)}
-    expected = {(master, lane) for master in (TABLE, HISTOGRAM) for lane in range(8)}
-    complete = check.expect(set(macros) == expected, "16 macros, one table and one histogram per lane",
+    expected = {(master, lane) for master in (TABLE, HISTOGRAM) for lane in range(lanes)}
+    complete = check.expect(set(macros) == expected, f"{2 * lanes} macros, one table and one histogram per lane",
                             f"macros found {sorted(macros, key=str)}, expected a table and a histogram "
-                            f"for lanes 0 to 7")
+                            f"for lanes 0 to {lanes - 1}")
 
     rows = collections.defaultdict(set)
     keepouts = [box for soft, box in design["blockages"] if not soft]
     for (master, lane), (name, place) in sorted(macros.items(), key=str):
-        if lane not in range(8):
+        if lane not in range(lanes):
             continue
         x, y, orient = place
-        want, row = MACRO_ROWS[(master, lane < 4)]
+        want, row = MACRO_ROWS[(master, lane < half)]
         check.expect(orient == want, f"{name} {orient}", f"{name} is {orient}, expected {want}")
         grid = round(MANUFACTURING_GRID * dbu)
         check.expect(x % grid == 0 and y % grid == 0, f"{name} on the manufacturing grid",
@@ -280,28 +295,36 @@ def check_macros(check, design, masters, core):
     check.expect(all(len(ys) == 1 for ys in row_y), "macro rows aligned", "a macro row is not aligned")
     heights = [max(ys) for ys in row_y]
     check.expect(heights == sorted(heights, reverse=True),
-                 "rows north to south: histograms 0-3, tables 0-3, tables 4-7, histograms 4-7",
+                 f"rows north to south: histograms 0-{half - 1}, tables 0-{half - 1}, tables {half}-{lanes - 1}, "
+                 f"histograms {half}-{lanes - 1}",
                  "macro rows are out of order north to south")
     for master in (TABLE, HISTOGRAM):
-        for half in (0, 4):
-            xs = [macros[(master, lane)][1][0] for lane in range(half, half + 4)]
-            check.expect(xs == sorted(xs), f"{master} lanes {half}-{half + 3} west to east",
-                         f"{master} lanes {half} to {half + 3} are not in column order")
+        for first in (0, half):
+            xs = [macros[(master, lane)][1][0] for lane in range(first, first + half)]
+            check.expect(xs == sorted(xs), f"{master} lanes {first}-{first + half - 1} west to east",
+                         f"{master} lanes {first} to {first + half - 1} are not in column order")
     if core:
         hist_height = round(masters[HISTOGRAM]["size"][1] * dbu)
         north = macros[(HISTOGRAM, 0)][1][1] + hist_height
-        south = macros[(HISTOGRAM, 4)][1][1]
-        west = min(macros[(m, lane)][1][0] for m in (TABLE, HISTOGRAM) for lane in (0, 4))
+        south = macros[(HISTOGRAM, half)][1][1]
+        west = min(macros[(m, lane)][1][0] for m in (TABLE, HISTOGRAM) for lane in (0, half))
         east = max(macros[(m, lane)][1][0] + round(masters[m]["size"][0] * dbu)
-                   for m in (TABLE, HISTOGRAM) for lane in (3, 7))
+                   for m in (TABLE, HISTOGRAM) for lane in (half - 1, lanes - 1))
         check.expect((north, south, west, east) == (core[3], core[1], core[0], core[2]),
                      "macros flush with the core edges",
                      "the outer macros are not flush with the core edges")
 
 
-def check_pins(check, design):
+def check_pins(check, design, masters, lanes):
     die = design["die"]
     width = die[2] - die[0]
+
+    # The pass-through bus enters and leaves in the widest channel between the histograms.
+    hist = sorted((place[0], place[0] + round(masters[master]["size"][0] * design["dbu"]))
+                  for master, place in design["components"].values() if master == HISTOGRAM and place)
+    gaps = sorted(((hist[k + 1][0] - hist[k][1], hist[k][1], hist[k + 1][0]) for k in range(len(hist) - 1)
+                   if hist[k + 1][0] > hist[k][1]), reverse=True)
+    channel = gaps[0][1:] if gaps else None
     for name, ports in sorted(design["pins"].items()):
         if ports[0]["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
             continue
@@ -311,9 +334,12 @@ def check_pins(check, design):
         got = side_of(port["x"], port["y"], die)
         if not check.expect(want == got, f"{name} {got}", f"{name} is on the {got} edge, expected {want}"):
             continue
-        if want in ("north", "south"):
+        if want in ("north", "south") and lanes == 8:
             check.expect(abs(port["x"] - die[0] - width / 2) <= CENTRE_SPAN * width,
                          f"{name} central", f"{name} is not in the centre of the {want} edge")
+        if want in ("north", "south"):
+            check.expect(channel and channel[0] < port["x"] < channel[1], f"{name} in the pass-through channel",
+                         f"{name} does not lie in the widest channel between the histograms")
         check.expect(port["layer"] in SIGNAL_LAYERS, f"{name} on {port['layer']}",
                      f"{name} is on {port['layer']}, not on a signal layer")
 
@@ -729,6 +755,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=default_lefs(), help="technology, cell and macro LEF")
     parser.add_argument("--cell-growth", type=float, default=1.0,
                         help="factor on the standard-cell area for what the later stages add")
+    parser.add_argument("--lanes", type=int, choices=(6, 8), default=8, help="lanes of the design")
     parser.add_argument("--spares", help="spare-cell settings; checks the spares and their reach")
     parser.add_argument("--reach", help="reach of each register from the spare plan; needed with --spares")
     parser.add_argument("--r23-patch", help="release 1.1's patch; checks that the spares could make it again")
@@ -750,9 +777,9 @@ def main():
         sys.exit(f"check_floorplan: FAIL, no LEF for {sorted(unknown)[:5]}")
 
     check = Check()
-    core = check_outline(check, design, masters, sites, args.cell_growth)
-    check_macros(check, design, masters, core)
-    check_pins(check, design)
+    core = check_outline(check, design, masters, sites, args.cell_growth, settings)
+    check_macros(check, design, masters, core, args.lanes)
+    check_pins(check, design, masters, args.lanes)
     check_layers(check, design, settings)
     if not args.spares:
         check_scan(check, design, masters, settings)

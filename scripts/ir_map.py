@@ -180,7 +180,7 @@ def main():
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--supply", type=float, help="volts at the power pins (default: the solver's log of the power net)")
     parser.add_argument("--limit-pct", type=float, default=1.6, help="marked on the colour scale")
-    parser.add_argument("--pictures", type=Path, default=Path("doc"), help="folder for ir_NET.png")
+    parser.add_argument("--pictures", type=Path, required=True, help="folder for ir_NET.png")
     parser.add_argument("--tap-currents", type=Path, help="CSV of the taps and their currents, from ir/NET.current.csv")
     arguments = parser.parse_args()
 

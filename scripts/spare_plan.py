@@ -291,7 +291,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="slow-corner Liberty of the cell library")
     parser.add_argument("--rc", required=True, help="the flow's wire RC settings")
     parser.add_argument("--settings", default="flow/spare.mk")
-    parser.add_argument("--lane-patch", required=True, help="release 1.1's patch, for the cells of each lane")
+    parser.add_argument("--lane-patch", help="release 1.1's patch, for the cells of each lane; without it no lane rule")
     parser.add_argument("--plan", required=True, help="cells, nets and connections for the layout stage")
     parser.add_argument("--report", required=True, help="JSON figures of the plan")
     parser.add_argument("--slacks", required=True, help="setup slack of every register at the slow corner")
@@ -358,7 +358,7 @@ def main():
     # of its patch cells, and the two registers of a lane together a number of buffers. A register
     # that is short gets a mix more in the nearest cluster, or a cluster of its own where no
     # cluster's site lies within its reach.
-    need = read_patch(args.lane_patch)
+    need = read_patch(args.lane_patch) if args.lane_patch else {}
     index_of = {cell["name"]: number for number, cell in enumerate(register_cells)}
     buffers = int(settings["SPARE_LANE_BUFFERS"])
 

@@ -133,3 +133,19 @@ def test_register_without_reach_fails():
     assert result.returncode == 1
     assert any("registers have no reach, such as g_lane\\[3\\].u_lane.u_table_bist" in line
                for line in lines_of(result, "miss: ")), result.stdout
+
+
+def test_six_lane_floorplan_fails_on_its_own_targets(tmp_path):
+    config = tmp_path / "config.mk"
+    config.write_text((CASES / "bad_config.mk").read_text() + "export DIE_AREA = 0 0 1850.88 1542.24\n")
+    result = run_check("--def", CASES / "bad_placed.def", "--config", config, "--lanes", "6")
+    assert result.returncode == 1, result.stdout + result.stderr
+    misses = lines_of(result, "miss: ")
+    expected = [
+        "is not DIE_AREA ['0', '0', '1850.88', '1542.24']",
+        "expected a table and a histogram for lanes 0 to 5",
+        "pt_in_data[0] does not lie in the widest channel between the histograms",
+    ]
+    for text in expected:
+        assert any(text in line for line in misses), f"no miss names '{text}':\n{result.stdout}"
+    assert not any("centre of the north edge" in line for line in misses), result.stdout
