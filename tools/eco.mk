@@ -24,7 +24,7 @@ eco_timed = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) 
 # PATCH AND LAYOUT
 ECO_LAYOUT_INPUTS = $(ECO_RELEASED_DB) $(PNR_WORK)/bpe_final.v $(PNR_WORK)/bpe_final.def $(SYNTH_DIR)/bpe.v \
 	$(ECO_DIR)/synth/bpe.v scripts/eco_patch.py flow/eco_patch.tcl flow/global_route.tcl flow/eco.mk tools/eco.mk
-ECO_FINAL_INPUTS = $(ECO_STAMPS)/layout.sum flow/report_stage.tcl flow/picture_eco.py
+ECO_FINAL_INPUTS = $(ECO_STAMPS)/layout.sum flow/report_stage.tcl flow/timing.mk flow/picture_eco.py
 
 eco-layout: $(ECO_STAMPS)/layout.done
 
@@ -84,7 +84,7 @@ $(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sum
 # The func constraints at both corners on the patched layout, one session a corner.
 eco-timing:
 	cd $(ECO_FLOW) && rm -f eco_timing.rpt && for corner in slow fast; do \
-		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; scale=1.12; else libs="$(PNR_FAST_LIBS)"; scale=0.88; fi; \
+		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; scale=$(SLOW_CAPACITANCE_SCALE); else libs="$(PNR_FAST_LIBS)"; scale=$(FAST_CAPACITANCE_SCALE); fi; \
 		STAGE=eco CORNER=$$corner CORNER_LIBS="$$libs" CAPACITANCE_SCALE=$$scale STAGE_DB=$(ECO_RESULTS)/6_final.odb \
 		PARASITICS=extracted SPEF=$(ECO_FLOW)/eco_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) \
 		RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl RCX_RULES=$(PNR_PLATFORM)/IHP_rcx_patterns.rules \

@@ -5,6 +5,7 @@ SYNTH_DIR ?= build/synth
 SYNTH_SOURCES ?= rtl/files.f
 SYNTH_PARAMETERS ?= LANES=8
 EQUIV_NETLIST ?= build/flow/bpe_placed.v
+EQUIV_NAME ?= $(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_ROOT = $(or $(realpath build),$(error equiv: build/ is missing))/equiv
 EQUIV_BUDGET ?= 3600
 EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -32,7 +33,7 @@ endef
 
 .PHONY: equiv equiv-synth
 equiv:
-	$(call equiv_prove,$(EQUIV_NETLIST),$(basename $(notdir $(EQUIV_NETLIST))))
+	$(call equiv_prove,$(EQUIV_NETLIST),$(EQUIV_NAME))
 
 equiv-synth: $(SYNTH_DIR)/bpe.v
 	$(call equiv_prove,$(SYNTH_DIR)/bpe.v,synth)

@@ -12,6 +12,7 @@ PNR_CORES ?= 8
 PNR_NETLIST ?= build/synth/bpe.v
 PNR_SDC ?= constraints/func.sdc
 PNR_BUILD ?= build/flow
+PNR_CONFIG ?= flow/config.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -33,7 +34,7 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_CORES)
 
 # The flow is told that synthesis is done: its results folder holds the netlist and SDC.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) \
+	DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
 
@@ -45,15 +46,15 @@ PNR_TREE = 'CTS_ARGS=-sink_clustering_size $$(CTS_CLUSTER_SIZE) \
 # Runs a command and appends its wall time to the record of the stages.
 timed = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" >> $(PNR_TIMES)
 
-FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.py flow/tracks.tcl \
+FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(sort flow/config.mk $(PNR_CONFIG)) flow/floorplan.py flow/tracks.tcl \
 	flow/scan_clock.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/taps.tcl \
 	tools/pnr.mk
 PLACE_INPUTS = $(PNR_STAMPS)/floorplan.sum flow/scan_stitch.tcl flow/write_placed.tcl \
 	flow/report_timing.tcl flow/check_placed.tcl
 PICTURE_INPUTS = $(PNR_STAMPS)/place.sum flow/picture.tcl
-CTS_INPUTS = $(PNR_STAMPS)/place.sum flow/port_buffers.tcl flow/cts_repair.tcl flow/report_stage.tcl
-ROUTE_INPUTS = $(PNR_STAMPS)/cts.sum flow/global_route.tcl flow/report_stage.tcl
-ECO_INPUTS = $(PNR_STAMPS)/route.sum flow/eco.tcl flow/eco.mk flow/global_route.tcl flow/report_stage.tcl
+CTS_INPUTS = $(PNR_STAMPS)/place.sum flow/port_buffers.tcl flow/cts_repair.tcl flow/report_stage.tcl flow/timing.mk
+ROUTE_INPUTS = $(PNR_STAMPS)/cts.sum flow/global_route.tcl flow/report_stage.tcl flow/timing.mk
+ECO_INPUTS = $(PNR_STAMPS)/route.sum flow/eco.tcl flow/eco.mk flow/global_route.tcl flow/report_stage.tcl flow/timing.mk
 FINAL_INPUTS = $(PNR_STAMPS)/eco.sum flow/picture_units.py
 
 define content_sum
@@ -97,7 +98,7 @@ $(PNR_STAMPS)/floorplan.done: $(PNR_STAMPS)/floorplan.sum
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	python3 flow/floorplan.py --netlist $(PNR_NETLIST) --lef $(PNR_LEFS) \
-		--tcl $(PNR_WORK)/geometry/bpe.tcl --config flow/config.mk \
+		--tcl $(PNR_WORK)/geometry/bpe.tcl --config $(PNR_CONFIG) \
 		--report $(PNR_WORK)/geometry/bpe.txt
 	$(call timed,floorplan,$(ORFS) do-1_synth do-floorplan)
 	touch $@
@@ -137,7 +138,7 @@ $(PNR_STAMPS)/picture.done: $(PNR_STAMPS)/picture.sum
 # The func constraints at the slow and the fast corner, one session each as in sign-off:
 # $(1) is the stage, $(2) its database and $(3) placement or extracted parasitics.
 stage_timing = cd $(PNR_WORK) && rm -f $(1)_timing.rpt && for corner in slow fast; do \
-	if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; scale=1.12; else libs="$(PNR_FAST_LIBS)"; scale=0.88; fi; \
+	if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; scale=$(SLOW_CAPACITANCE_SCALE); else libs="$(PNR_FAST_LIBS)"; scale=$(FAST_CAPACITANCE_SCALE); fi; \
 	STAGE=$(1) CORNER=$$corner CORNER_LIBS="$$libs" CAPACITANCE_SCALE=$$scale STAGE_DB=$(2) \
 	PARASITICS=$(3) SPEF=$(PNR_WORK)/$(1)_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) \
 	RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl RCX_RULES=$(PNR_PLATFORM)/IHP_rcx_patterns.rules \

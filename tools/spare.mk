@@ -9,29 +9,37 @@ SPARE_FLOW := $(abspath $(SPARE_DIR))/flow
 SPARE_RESULTS := $(SPARE_FLOW)/results/ihp-sg13g2/bpe/spare
 SPARE_START_DB := $(ECO_RESULTS)/6_final.odb
 SPARE_START_DEF := $(ECO_FLOW)/bpe_eco.def
+SPARE_START_SPEF := $(ECO_FLOW)/eco_slow.spef
+SPARE_START_SDC := $(ECO_RESULTS)/6_final.sdc
+SPARE_START_DONE := $(ECO_STAMPS)/final.done
+SPARE_NETLIST := $(ECO_DIR)/synth/bpe.v
+SPARE_SETTINGS := flow/config.mk
+# Release 1.1's patch, which each lane's spares must be able to make again. Left empty where the
+# design holds R23's fix in its RTL.
+SPARE_LANE_PATCH := $(ECO_FLOW)/patch.txt
 SPARE_STAMPS := $(SPARE_FLOW)/stamps
 SPARE_TIMES := $(SPARE_FLOW)/times.txt
 SPARE_REPORTS := $(SPARE_FLOW)/reports
 SPARE_THREADS ?= 8
 SPARE_RUN = $(PNR_EXE) -exit -no_init -threads $(SPARE_THREADS)
 SPARE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(SPARE_FLOW) FLOW_VARIANT=spare \
+	DESIGN_CONFIG=$(abspath $(SPARE_SETTINGS)) WORK_HOME=$(SPARE_FLOW) FLOW_VARIANT=spare \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(SPARE_THREADS) \
-	SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR)/synth/bpe.v) SDC_FILE=$(abspath $(PNR_SDC))
+	SYNTH_NETLIST_FILES=$(abspath $(SPARE_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
 
 spare_timed = start=$$(date +%s); $(2) && echo "$(1) $$(( $$(date +%s) - start )) s" >> $(SPARE_TIMES)
 
 .PHONY: spare-layout spare-final spare-timing
 
 # PLAN AND LAYOUT
-SPARE_LAYOUT_INPUTS = $(SPARE_START_DB) $(SPARE_START_DEF) $(ECO_FLOW)/patch.txt $(ECO_FLOW)/eco_slow.spef \
+SPARE_LAYOUT_INPUTS = $(SPARE_START_DB) $(SPARE_START_DEF) $(SPARE_LANE_PATCH) $(SPARE_START_SPEF) \
 	flow/spare.mk flow/eco.mk flow/register_slack.tcl scripts/spare_plan.py scripts/check_released.py \
 	flow/spare_insert.tcl flow/global_route.tcl tools/spare.mk
-SPARE_FINAL_INPUTS = $(SPARE_STAMPS)/layout.sum flow/report_stage.tcl flow/picture_spare.py
+SPARE_FINAL_INPUTS = $(SPARE_STAMPS)/layout.sum flow/report_stage.tcl flow/timing.mk flow/picture_spare.py
 
 spare-layout: $(SPARE_STAMPS)/layout.done
 
-$(SPARE_STAMPS)/layout.sum: $(ECO_STAMPS)/final.done FORCE
+$(SPARE_STAMPS)/layout.sum: $(SPARE_START_DONE) FORCE
 	@mkdir -p $(SPARE_STAMPS)
 	$(call content_sum,$(SPARE_LAYOUT_INPUTS))
 
@@ -39,11 +47,11 @@ $(SPARE_STAMPS)/layout.done: $(SPARE_STAMPS)/layout.sum
 	rm -rf $(SPARE_RESULTS) $(SPARE_REPORTS) $(SPARE_FLOW)/logs $(SPARE_FLOW)/objects $(SPARE_TIMES) $(SPARE_STAMPS)/final.done
 	mkdir -p $(SPARE_RESULTS) $(SPARE_REPORTS)
 	CORNER_LIBS="$(PNR_SLOW_LIBS)" START_DB=$(SPARE_START_DB) RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl \
-		SPEF=$(ECO_FLOW)/eco_slow.spef DESIGN_SDC=$(abspath $(PNR_SDC)) SLACK_REPORT=$(SPARE_FLOW)/slack.txt \
+		SPEF=$(SPARE_START_SPEF) DESIGN_SDC=$(abspath $(PNR_SDC)) SLACK_REPORT=$(SPARE_FLOW)/slack.txt \
 		$(SPARE_RUN) $(abspath flow/register_slack.tcl) > $(SPARE_FLOW)/slack.log 2>&1 || { tail -n 20 $(SPARE_FLOW)/slack.log; exit 1; }
 	grep '^registers:' $(SPARE_FLOW)/slack.log
 	python3 scripts/spare_plan.py --def $(SPARE_START_DEF) --lef $(PNR_LEFS) --liberty $(firstword $(PNR_SLOW_LIBS)) \
-		--rc $(PNR_PLATFORM)/setRC.tcl --settings flow/spare.mk --lane-patch $(ECO_FLOW)/patch.txt \
+		--rc $(PNR_PLATFORM)/setRC.tcl --settings flow/spare.mk $(if $(SPARE_LANE_PATCH),--lane-patch $(SPARE_LANE_PATCH)) \
 		--slacks $(SPARE_FLOW)/slack.txt --plan $(SPARE_FLOW)/plan.txt --report $(SPARE_FLOW)/plan.json \
 		--reach $(SPARE_FLOW)/reach.txt | tee $(SPARE_FLOW)/plan.log
 	$(call spare_timed,spare_insert,cd $(SPARE_FLOW) && SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
@@ -59,7 +67,7 @@ $(SPARE_STAMPS)/layout.done: $(SPARE_STAMPS)/layout.sum
 	@! grep -E 'GRT-9010' $(SPARE_FLOW)/spare_insert.log || { echo "spare: global routing overflowed"; exit 1; }
 	@$(call check_drc,$(SPARE_REPORTS)/drc.rpt)
 	@grep -q 'Found 0 net violations' $(SPARE_FLOW)/spare_insert.log || { echo "spare: antenna violations"; exit 1; }
-	cp $(ECO_RESULTS)/6_final.sdc $(SPARE_RESULTS)/5_route.sdc
+	cp $(SPARE_START_SDC) $(SPARE_RESULTS)/5_route.sdc
 	touch $@
 
 # FINAL
@@ -92,7 +100,7 @@ $(SPARE_STAMPS)/final.done: $(SPARE_STAMPS)/final.sum
 # The func constraints at both corners, one session a corner.
 spare-timing:
 	cd $(SPARE_FLOW) && rm -f spare_timing.rpt && for corner in slow fast; do \
-		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; scale=1.12; else libs="$(PNR_FAST_LIBS)"; scale=0.88; fi; \
+		if [ $$corner = slow ]; then libs="$(PNR_SLOW_LIBS)"; scale=$(SLOW_CAPACITANCE_SCALE); else libs="$(PNR_FAST_LIBS)"; scale=$(FAST_CAPACITANCE_SCALE); fi; \
 		STAGE=spare CORNER=$$corner CORNER_LIBS="$$libs" CAPACITANCE_SCALE=$$scale STAGE_DB=$(SPARE_RESULTS)/6_final.odb \
 		PARASITICS=extracted SPEF=$(SPARE_FLOW)/spare_$$corner.spef DESIGN_SDC=$(abspath $(PNR_SDC)) \
 		RC_SCRIPT=$(PNR_PLATFORM)/setRC.tcl RCX_RULES=$(PNR_PLATFORM)/IHP_rcx_patterns.rules \
