@@ -83,9 +83,45 @@ Each views target ends by reading every view the way the chip team will, in plai
 - Each hand-off SDC is read on the netlist with the SPEF of its corner, followed by ``check_setup``, ``report_checks``, ``report_tns`` and ``report_worst_slack``.
 
 A read that fails or warns, an object that a constraint does not match, an unconstrained endpoint, an unclocked register, a loaded net without parasitics or an input port with neither an input delay nor a bound fails the views target.
-The unused outputs of the histogram SRAMs (128 pins) drive nets without loads, which carry no parasitics, and ``rst_n`` and ``ring_rst_n`` have no input delay because ``set_max_delay`` bounds them.
+A driver pin without parasitics whose net has no load is only counted.
+``rst_n`` and ``ring_rst_n`` have no input delay because ``set_max_delay`` bounds them.
 
-In release 1.2 the spare cells' outputs are open as well, and the 70 spare flip-flops have their clocks tied low, so ``check_setup`` lists them as unclocked.
+In release 1.2 each of the six SDC reads counts 1808 driver pins with no load and no parasitics.
+We traced them in ``bpe_final.v`` with ``scripts/unloaded_pins.py``, which takes the pin directions from the kit's LEF files and lists the driver pins whose nets have no load::
+
+   python3 scripts/unloaded_pins.py --netlist build/views/1.2/bpe_final.v --spare-prefix spare_ \
+       --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+       $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+
+``--list FILE`` adds every pin with its instance, master and net.
+The same 1808 pin names were given by ``report_parasitic_annotation -report_unannotated`` in OpenROAD, with the netlist linked against the slow Liberty files and ``bpe_slow.spef`` read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Reason
+   * - outputs of the spare cells ``spare_*``, 24 cells in each of 70 mixes
+     - 1680
+     - A spare output stays unconnected until an ECO uses the cell, so it has no net at all.
+   * - ``A_DOUT[15:0]`` of ``g_lane[N].u_lane.u_hist.u_macro``, 16 in each of the 8 lanes
+     - 128
+     - Port A of the histogram only writes, with ``A_REN`` tied low. The histogram is read through ``B_DOUT``, which is loaded in every lane.
+   * - outputs of other standard cells
+     - 0
+     -
+
+No standard cell outside the spares has an output that drives nothing.
+The script exits with 2 if one does, and with 1 on a netlist or LEF file that it cannot read.
+
+Twenty input ports, ``hit_data[47:34]`` and ``trk_data[63:58]``, drive no cell either.
+They are the ignored bits of the hit word and the track record.
+They are not among the 1808, since the SPEF carries the capacitance of their pins.
+
+The 70 spare flip-flops of release 1.2 have their clocks tied low, so ``check_setup`` lists them as unclocked.
 The read-back allows exactly those, by their prefix ``spare_``, and fails on any other unclocked register.
 The spares are described in the plan (Spare cells), and timing runs at the chip level should expect the same 70 unclocked registers.
 The GDS is not read back, since OpenROAD has no GDS reader, and only its header record is checked.
