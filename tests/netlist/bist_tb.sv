@@ -59,8 +59,8 @@ module bist_tb;
   );
 
 `ifdef STUCK_BIT
-  // The edited memory model holds one cell stuck in this macro alone.
-  initial dut.\g_lane[5].u_lane.u_table.u_macro .i_SRAM_1P_behavioral_bm_bist.stuck_enable = 1'b1;
+  // The edited memory model holds one cell stuck in the macro that this include names.
+  `include "stuck_cell.svh"
   localparam bit EXPECT_FAIL = 1'b1;
 `else
   localparam bit EXPECT_FAIL = 1'b0;
@@ -112,6 +112,9 @@ module bist_tb;
     check(mbist_done === 1'b0 && mbist_fail === 1'b0, "mbist_done or mbist_fail is not 0 before BIST");
 
     #(INPUT_DELAY);
+`ifdef STUCK_BIT
+    $display("stuck cell: %s", STUCK_CELL);
+`endif
     mbist_en = 1'b1;
     start = cycle;
     phase = "BIST";
