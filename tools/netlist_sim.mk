@@ -14,17 +14,19 @@ PDK_ROOT ?= /opt/pdk
 NETSIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETSIM_SRAM = $(NETSIM_KIT)/sg13g2_sram
 NETSIM_CELLS = $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETSIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-NETSIM_MACROS = $(NETSIM_SRAM)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-	$(NETSIM_SRAM)/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
-	$(NETSIM_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+NETSIM_WRAPPERS = $(NETSIM_SRAM)/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(NETSIM_SRAM)/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v
+NETSIM_HIST_CORE = $(NETSIM_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+NETSIM_MACROS = $(NETSIM_WRAPPERS) $(NETSIM_HIST_CORE)
 NETSIM_TABLE_CORE = $(NETSIM_SRAM)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 NETSIM_LIBERTY = $(NETSIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(NETSIM_SRAM)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
 	$(NETSIM_SRAM)/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib
 NETSIM_CHAIN_CLOCKS = clk,clk,clk,clk,clk,clk,clk,ring_clk
 
-# The stuck cell of the BIST run: table of lane 5 (the testbench names the macro), address 300, bit 17.
+# The stuck cell of the BIST run: table of lane 5, address 300, bit 17.
 NETSIM_STUCK = --address 300 --bit 17 --value 1
+NETSIM_STUCK_MACRO = g_lane[5].u_lane.u_table.u_macro
 
 # Copies the netlist into a fresh folder $(1), so that a flow run during the simulation changes nothing.
 define netsim_prepare
@@ -40,12 +42,12 @@ endef
 define netsim_simulate
 	@start=$$(date +%s); \
 	$(NETSIM_RUN) --top $(3) $(2) $(1)/netlist.v $(NETSIM_CELLS) $(4) > $(1)/sim.log 2>&1; status=$$?; \
-	grep -E 'ERROR|FAIL|PASS|unknown in|mbist_done|hit_ready rose|reset to hit_ready|^ *[0-9]+  (clk|ring)|chain  clock' $(1)/sim.log | head -n 40; \
+	grep -E 'ERROR|FAIL|PASS|unknown in|stuck cell|mbist_done|hit_ready rose|reset to hit_ready|^ *[0-9]+  (clk|ring)|chain  clock' $(1)/sim.log | head -n 40; \
 	echo "netsim: $(3) took $$(( $$(date +%s) - start )) s, exit $$status"; \
 	test $$status -eq 0 && grep -qx '$(5)' $(1)/sim.log || { echo "netsim: $(3) failed, see $(1)/sim.log"; exit 1; }
 endef
 
-.PHONY: netsim scan-sim xprop-sim bist-sim netsim-faults virus-saif
+.PHONY: netsim scan-sim xprop-sim bist-sim bist-faults netsim-faults virus-saif
 netsim: scan-sim xprop-sim bist-sim
 
 # SCAN
@@ -67,8 +69,46 @@ bist-sim:
 	$(call netsim_prepare,$(NETSIM_DIR)/bist/clean)
 	$(call netsim_simulate,$(NETSIM_DIR)/bist/clean,tests/netlist/bist_tb.sv,bist_tb,$(NETSIM_MACROS) $(NETSIM_TABLE_CORE),BIST CLEAN PASS)
 	$(call netsim_prepare,$(NETSIM_DIR)/bist/stuck)
-	python3 scripts/stuck_bit_model.py --model $(NETSIM_TABLE_CORE) --out $(NETSIM_DIR)/bist/stuck/$(notdir $(NETSIM_TABLE_CORE)) $(NETSIM_STUCK)
-	$(call netsim_simulate,$(NETSIM_DIR)/bist/stuck,+define+STUCK_BIT tests/netlist/bist_tb.sv,bist_tb,$(NETSIM_MACROS) $(NETSIM_DIR)/bist/stuck/$(notdir $(NETSIM_TABLE_CORE)),BIST STUCK BIT PASS)
+	python3 scripts/stuck_bit_model.py --model $(NETSIM_TABLE_CORE) --out $(NETSIM_DIR)/bist/stuck/$(notdir $(NETSIM_TABLE_CORE)) $(NETSIM_STUCK) \
+	  --instance '$(NETSIM_STUCK_MACRO)' --core-instance $(NETSIM_CORE_INSTANCE_table) --include $(NETSIM_DIR)/bist/stuck/stuck_cell.svh
+	$(call netsim_simulate,$(NETSIM_DIR)/bist/stuck,+define+STUCK_BIT -I $(NETSIM_DIR)/bist/stuck tests/netlist/bist_tb.sv,bist_tb,$(NETSIM_MACROS) $(NETSIM_DIR)/bist/stuck/$(notdir $(NETSIM_TABLE_CORE)),BIST STUCK BIT PASS)
+
+# FAULT ON EVERY MACRO
+# One run for each table and histogram macro of NETSIM_LANES lanes, with a stuck cell in that macro
+# alone, and each must see mbist_fail. The cells differ in address, bit and value, so that the first
+# miscompare moves from run to run. The histogram sees only the lower 256 addresses of the march.
+# BIST writes it through port A and reads it through port B, so the cell sticks on port A's writes:
+# port B never writes, and a cell stuck there stays unseen.
+NETSIM_LANES ?= 8
+NETSIM_FAULT_MACROS ?= $(foreach lane,$(shell seq 0 $$(( $(NETSIM_LANES) - 1 ))),table-$(lane) hist-$(lane))
+NETSIM_FAULT_RUNS = $(addprefix bist-fault-,$(NETSIM_FAULT_MACROS))
+NETSIM_HIST_PORT ?= A
+
+NETSIM_CORE_table = $(NETSIM_TABLE_CORE)
+NETSIM_CORE_hist = $(NETSIM_HIST_CORE)
+NETSIM_CORE_INSTANCE_table = i_SRAM_1P_behavioral_bm_bist
+NETSIM_CORE_INSTANCE_hist = i_SRAM_2P_behavioral_bm_bist
+NETSIM_SOUND_MODELS_table = $(NETSIM_WRAPPERS) $(NETSIM_HIST_CORE)
+NETSIM_SOUND_MODELS_hist = $(NETSIM_WRAPPERS) $(NETSIM_TABLE_CORE)
+netsim_stuck_table = --address $$(( 37 + 61 * $(1) )) --bit $$(( (7 + 9 * $(1)) % 32 )) --value $$(( $(1) % 2 == 0 ))
+netsim_stuck_hist = --address $$(( 11 + 31 * $(1) )) --bit $$(( (3 + 5 * $(1)) % 16 )) --value $$(( $(1) % 2 )) \
+	--port $(NETSIM_HIST_PORT)
+
+.PHONY: $(NETSIM_FAULT_RUNS)
+bist-faults: $(NETSIM_FAULT_RUNS)
+	@test -n "$(NETSIM_FAULT_RUNS)" || { echo "netsim: no macro to fault, NETSIM_LANES is '$(NETSIM_LANES)'"; exit 1; }
+	@echo "netsim: mbist_fail rose in all $(words $(NETSIM_FAULT_RUNS)) fault runs"
+
+$(NETSIM_FAULT_RUNS): bist-fault-%:
+	$(call netsim_prepare,$(NETSIM_DIR)/bist/$*)
+	python3 scripts/stuck_bit_model.py --model $(NETSIM_CORE_$(netsim_kind)) \
+	  --out $(NETSIM_DIR)/bist/$*/$(notdir $(NETSIM_CORE_$(netsim_kind))) $(call netsim_stuck_$(netsim_kind),$(netsim_lane)) \
+	  --instance 'g_lane[$(netsim_lane)].u_lane.u_$(netsim_kind).u_macro' --core-instance $(NETSIM_CORE_INSTANCE_$(netsim_kind)) \
+	  --include $(NETSIM_DIR)/bist/$*/stuck_cell.svh
+	$(call netsim_simulate,$(NETSIM_DIR)/bist/$*,+define+STUCK_BIT -I $(NETSIM_DIR)/bist/$* tests/netlist/bist_tb.sv,bist_tb,$(NETSIM_SOUND_MODELS_$(netsim_kind)) $(NETSIM_DIR)/bist/$*/$(notdir $(NETSIM_CORE_$(netsim_kind))),BIST STUCK BIT PASS)
+
+netsim_kind = $(firstword $(subst -, ,$*))
+netsim_lane = $(lastword $(subst -, ,$*))
 
 # POWER-VIRUS STIMULUS
 # The testbench's workload on the netlist, with the activity of every net of the block written
@@ -126,4 +166,5 @@ netsim-faults:
 	$(NETSIM_FAULT) --out $(NETSIM_FAULTS)/open_hit_ready.v --float-output hit_ready
 	$(call netsim_expect_failure,xprop-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/open_hit_ready.v NETSIM_DIR=$(NETSIM_FAULTS)/open_hit_ready,$(NETSIM_FAULTS)/open_hit_ready,hit_ready is [xz])
 	$(call netsim_expect_failure,bist-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/netlist.v NETSIM_STUCK="--address 600 --bit 0 --value 1" NETSIM_DIR=$(NETSIM_FAULTS)/unreachable_cell,$(NETSIM_FAULTS)/unreachable_cell,BIST STUCK BIT FAIL)
+	$(call netsim_expect_failure,bist-fault-hist-0 NETSIM_NETLIST=$(NETSIM_FAULTS)/netlist.v NETSIM_HIST_PORT=B NETSIM_DIR=$(NETSIM_FAULTS)/read_port_cell,$(NETSIM_FAULTS)/read_port_cell,BIST STUCK BIT FAIL)
 	$(call netsim_expect_failure,bist-sim NETSIM_NETLIST=$(NETSIM_FAULTS)/missing.v NETSIM_DIR=$(NETSIM_FAULTS)/missing,$(NETSIM_FAULTS)/missing,missing.v is missing)
