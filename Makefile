@@ -14,7 +14,8 @@ include tools/netlist_sim.mk
 .PHONY: check test-model function function-eco early check-floorplan signoff python-modules ir-clock ir-maps skew clean views
 
 # CI
-check: test-model function function-eco function-spare place equiv early check-floorplan
+check: test-model function function-eco function-spare place equiv early check-floorplan \
+	function-bpe6 bpe6-place bpe6-equiv bpe6-early bpe6-check-floorplan
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -36,15 +37,16 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk --cell-growth 1.07
 
 # SIGN-OFF
-# Release 1.0, its ECO release 1.1 and release 1.2 with spare cells are each built, run whole and
-# checked by the project's own scripts. SIGNOFF_FLAGS can add --record. The Python modules of the
-# last steps are checked first. The released configurations are never recorded again, so their
-# record check holds them to the committed figures.
+# Release 1.0, its ECO release 1.1, release 1.2 with spare cells and the six-lane derivative are
+# each built, run whole and checked by the project's own scripts. SIGNOFF_FLAGS can add --record,
+# which only the derivative takes: the released configurations are never recorded again, so their
+# record check holds them to the committed figures. The Python modules of the last steps are
+# checked first.
 SIGNOFF_FLAGS ?=
 RELEASED_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
 ECO_CONFIG := signoff/bpe_eco.toml
 
-signoff: python-modules final eco-final spare-final spare-src
+signoff: python-modules final eco-final spare-final spare-src bpe6-spare bpe6-src
 	signoff run $(SIGNOFF_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
 	python3 scripts/check_floorplan.py --def build/flow/bpe_final.def --config flow/config.mk
@@ -53,12 +55,18 @@ signoff: python-modules final eco-final spare-final spare-src
 	$(MAKE) netsim NETSIM_NETLIST=$(ECO_DIR)/flow/bpe_eco.v NETSIM_DIR=$(ECO_DIR)/netsim
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/flow/bpe_eco.def --config flow/config.mk
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_eco IR_PICTURES=$(SIGNOFF_OUT)/bpe_eco
-	signoff run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_spare
+	signoff run $(SPARE_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe_spare
 	$(MAKE) netsim NETSIM_NETLIST=$(SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(SPARE_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)"
 	python3 scripts/check_floorplan.py --def $(SPARE_FLOW)/bpe_spare.def --config flow/config.mk \
 		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --r23-patch $(ECO_FLOW)/patch.txt
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_spare IR_PICTURES=$(SIGNOFF_OUT)/bpe_spare
+	signoff run $(BPE6_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe6
+	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(BPE6_SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(BPE6_DIR)/netsim \
+		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)" NETSIM_LANES=6
+	python3 scripts/check_floorplan.py --def $(BPE6_SPARE_FLOW)/bpe_spare.def --config $(BPE6_SETTINGS) --lanes 6 \
+		--spares flow/spare.mk --reach $(BPE6_SPARE_FLOW)/reach.txt
+	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe6
 
 python-modules:
 	python3 -c 'import matplotlib, numpy, pytest' || { echo "python3 lacks matplotlib, numpy or pytest"; exit 1; }

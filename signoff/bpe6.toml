@@ -8,11 +8,11 @@ include = "signoff/bpe6.limits.toml"
 # flow settings and its claimed throughput of 1,600 cycles.
 design = "build/bpe6/src/design.json"
 
-# Difference: the derivative's own synthesis and layout.
+# Difference: the derivative's own synthesis and layout, whose last stage adds the spare cells.
 [files]
 synth = "build/bpe6/synth/bpe.v"
-def = "build/bpe6/flow/bpe_final.def"
-gds = "build/bpe6/flow/bpe_final.gds"
+def = "build/bpe6/spare/flow/bpe_spare.def"
+gds = "build/bpe6/spare/flow/bpe_spare.gds"
 
 # The models follow the kit's datasheets, check their pin rules and take a stuck cell for the
 # BIST fault run. Every run also passes with the kit's own models.
