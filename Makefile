@@ -107,7 +107,9 @@ views: views-$(HANDOFF_RELEASE)
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SRC_INPUTS := $(ECO_PATCHES) design.json rtl/files.f $(SYNTH_RTL) $(wildcard tb/*.sv tb/models/*.sv)
+# The released RTL's own file list, which a synthesis of a patched copy does not change.
+RELEASED_RTL := $(shell sed -e 's|//.*||' -e '/^[[:space:]]*+/d' rtl/files.f)
+ECO_SRC_INPUTS := $(ECO_PATCHES) design.json rtl/files.f $(RELEASED_RTL) $(wildcard tb/*.sv tb/models/*.sv)
 ECO_SRC_STAMP = $(shell python3 scripts/stamp.py $(ECO_DIR)/src.sum $(ECO_SRC_INPUTS))
 
 .PHONY: eco-src eco-synth
@@ -142,7 +144,7 @@ SPARE_DIR := build/spare
 SPARE_SRC := $(SPARE_DIR)/src
 SPARE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/spare/*.patch))
 SPARE_SRC_STAMP = $(shell python3 scripts/stamp.py $(SPARE_DIR)/src.sum $(SPARE_PATCHES) design.json rtl/files.f \
-	$(SYNTH_RTL) $(wildcard tb/*.sv tb/models/*.sv))
+	$(RELEASED_RTL) $(wildcard tb/*.sv tb/models/*.sv))
 SPARE_CONFIG := signoff/bpe_spare.toml
 
 .PHONY: spare-src function-spare
@@ -164,7 +166,7 @@ BPE6_DIR := build/bpe6
 BPE6_SRC := $(BPE6_DIR)/src
 BPE6_PATCHES := $(SPARE_PATCHES) $(sort $(wildcard eco/bpe6/*.patch))
 BPE6_SRC_STAMP = $(shell python3 scripts/stamp.py $(BPE6_DIR)/src.sum $(BPE6_PATCHES) design.json rtl/files.f \
-	$(SYNTH_RTL) $(wildcard tb/*.sv tb/models/*.sv))
+	$(RELEASED_RTL) $(wildcard tb/*.sv tb/models/*.sv))
 BPE6_CONFIG := signoff/bpe6.toml
 BPE6_SETTINGS := flow/bpe6.mk
 

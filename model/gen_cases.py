@@ -5,10 +5,10 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-from bpe_model import HYPOTHESES, TAGS, Block, Hit, Track, hit_depth, lane_and_slot, table_index
+from bpe_model import HYPOTHESES, TAGS, Block, Hit, Track, hit_depth, lane_and_slot, slots_per_hit, table_index
 
 SEED = 1729
-LANES = 8
+LANES = 8                   # --lanes sets it for the derivative
 HEADER = "// model/gen_cases.py generates this file\n"
 
 # Direction bins and the columns loaded for each.
@@ -20,7 +20,7 @@ COLUMNS = {
     7: (15,),
 }
 STEEP = (7, 15)  # lanes 4 to 7 get a factor of 240, so deep hits pass 2**24
-TABLE_LIMIT = 48
+TABLE_WRITES_PER_SLOT = 24  # the testbench holds 24 table writes for each slot of a hit
 HIT_LIMIT = 1500
 
 KIND_TRACK = 1
@@ -33,7 +33,7 @@ def plan_table(rng):
     writes = []
     for dir_bin, columns in COLUMNS.items():
         for column in columns:
-            for slot in range(2):
+            for slot in range(slots_per_hit(LANES)):
                 addr = table_index(dir_bin, column, slot, LANES)
                 angle_lo = rng.choice((0, 0, 1, 2))
                 angle_hi = rng.choice((3, 4, 6, 255))
@@ -46,12 +46,13 @@ def plan_table(rng):
     _, addr, data = writes[0]
     writes.append((0x3C, addr, data ^ 0x0000_0155))
 
-    for slot in range(2):
+    for slot in range(slots_per_hit(LANES)):
         addr = table_index(STEEP[0], STEEP[1], slot, LANES)
         writes.append((0xF0, addr, 255 << 24 | 0xF000))
 
-    if len(writes) > TABLE_LIMIT:
-        raise SystemExit(f"table plan has {len(writes)} writes, more than {TABLE_LIMIT}")
+    limit = TABLE_WRITES_PER_SLOT * slots_per_hit(LANES)
+    if len(writes) > limit:
+        raise SystemExit(f"table plan has {len(writes)} writes, more than {limit}")
     return writes
 
 
@@ -245,10 +246,13 @@ def write_hex(path, digits, words):
 
 
 def main():
+    global LANES
     parser = argparse.ArgumentParser(description="Write the replay case for the testbench.")
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parents[1] / "tests" / "cases")
     parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--lanes", type=int, choices=(6, 7, 8), default=LANES)
     args = parser.parse_args()
+    LANES = args.lanes
 
     rng = random.Random(args.seed)
     block = Block(LANES)
