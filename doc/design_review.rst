@@ -3,7 +3,7 @@ Penang-BPE design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
-R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, and R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it.
+R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it, R33 from the first testbench runs of the six-lane derivative, and R34 to R39 from a review of the derivative's plan, in which its floorplan, grid, three-cycle pipeline and throughput were worked against its first routed trial.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +174,39 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - low
      - The slacks now come from the flow's own extracted timing of release 1.1, read when the plan is made, and the figures are those of the plan's report.
      - run R012
+   * - R33
+     - At 6 lanes release 1.2's testbench loaded the tables at the 8-lane index, expected real words from lanes 6 and 7, held hits apart by two cycles, allowed a hit one cycle too early behind a drain, required a track period of 1,088 cycles and replayed the 8-lane reference cases, so 9 of its 12 runs failed with no fault of the RTL. Extra seeds also showed two races of the testbench at any lane count: a junk word could take the tag of the record that the track driver was about to offer, and the ring run's fixed overrun words could equal loaded words.
+     - medium
+     - The derivative's testbench patch makes the index, spacing, drain bound, workload period and ring reads follow ``LANES``, checks the 6-lane statements, fixes both races, and gives the ``model`` run cases that the reference model's generator writes for 6 lanes. The released RTL had no fault at 6 lanes, so the 8-lane releases are not affected.
+     - all 12 bench runs of ``bpe6``, coverage and mutants at release 1.2's bars (``eco/bpe6/README.rst``)
+   * - R34
+     - The dispatch's two output copies feed lanes ``l / 4``, so at 6 lanes the first copy fed lanes 0 to 3 and the second lanes 4 and 5. Lane 3's macros stand in the south half, so its nets ran from the north copy across the spine, and the first routed trial placed 336 of lane 3's 797 registers in the spine, its multiplier about 760 um from its table's pins.
+     - medium
+     - The derivative's RTL patch feeds lanes below ``(LANES + 1) / 2`` from the first copy and the rest from the second, which is ``l / 4`` again at 8 lanes. Lane 3 then lies in band S with lanes 4 and 5.
+     - ``bpe6`` bench and equivalence; the layout picture of run R015; the 8-lane RTL is unchanged
+   * - R35
+     - The plan put each lane's multipliers and read registers beside its macros' pin edges, but in the routed trial the lanes of the outer columns (0, 2, 3 and 5) sit 250 to 330 um toward the die's centre, in the band next to channel A or P, and only the middle lanes lie over their tables.
+     - medium
+     - The plan describes the layout as routed and why the outer lanes move. Holding each lane's named cells to its band and column was tried once: the gates that synthesis named freely stayed outside, the wirelength rose from 2.67 to 6.40 m and global routing overflowed, so that trial was dropped. The read paths meet with over 1 ns of slack.
+     - run R015 (lane positions and slack); the region trial is recorded there
+   * - R36
+     - The derivative's locked limits carry no outline goal, and the floorplan check reads the same settings file that draws the die, so a changed outline would move the layout and its check together, as R18 found at 8 lanes.
+     - medium
+     - The derivative's configuration has a goal on ``die_area_um2`` of 2.84 to 2.87 mm2 around its die of 2,854,501 um2, until the outline joins the limits.
+     - sign-off goals of ``bpe6``
+   * - R37
+     - The interface specification gave 8-lane values where 6 lanes differ: two dispatch slots at edges 3 and 4, 16 SRAMs in BIST, the last slot at ``a + 4`` and the BIST start held to ``a + 18``, against three slots at edges 3 to 5, 12 SRAMs, ``a + 5`` and ``a + 19`` at 6 lanes.
+     - low
+     - The specification gives both values.
+     - bench ``test=mbist`` at 6 lanes, which checks the start to the cycle
+   * - R38
+     - The plan's power estimate took the standard cells as the 8-lane virus's total less the planned SRAM power, scaled them by cell count, and gave a mean activity of 16 in 18 lane slots, though lanes 0 to 3 are busy in every hit cycle and the clock tree and pass-through do not shrink with the lanes.
+     - low
+     - The estimate uses release 1.0's measured split (50.6 mW in the SRAMs, 42.5 mW in the cells), scales the clock and register part by the registers and the datapath part by the hypotheses a cycle, and names the lanes' activity. The figure of record is sign-off's power on the final netlist.
+     - sign-off power and ir of run R015, and the drop at clock-tree cells
+   * - R39
+     - The plan cited run R015 before its record existed, and gave the synthesized standard-cell area as 477,888 um2 (the floorplan script's sum of LEF sizes) and 477,783 um2 (synthesis's own report) without saying which is which.
+     - low
+     - R015 has its record, and each area names its source.
+     - runs R013 to R015
+

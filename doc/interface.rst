@@ -2,7 +2,7 @@ Penang-BPE interface specification
 ==================================
 
 Penang-BPE turns pixel hits of a quartz-plate Cherenkov detector into track times.
-Hits and track records enter on the west edge, each hit is expanded into 16 edge-reflection hypotheses, eight lanes turn the hypotheses into candidate track times and count them in per-track histograms, and the peak finder returns one result per track on the east edge.
+Hits and track records enter on the west edge, each hit is expanded into 16 edge-reflection hypotheses, the lanes (eight, or six in the derivative) turn the hypotheses into candidate track times and count them in per-track histograms, and the peak finder returns one result per track on the east edge.
 The readout block's 128-bit bus crosses the block from north to south through two register stages.
 Everything that can be seen at the ports and in the registers is given here, fully enough to build a reference model and a testbench from.
 
@@ -406,7 +406,7 @@ Edges are counted from the edge that accepts a hit.
      - histogram write port samples the write
 
 A hit's last histogram write lands at edge 14 at 8 lanes and at edge 15 at 6 lanes, within the bound of 16 cycles from acceptance.
-A hit is accepted only when both of its dispatch slots follow at edges 3 and 4.
+A hit is accepted only when both of its dispatch slots follow at edges 3 and 4 (all three at edges 3 to 5 at 6 lanes).
 A hit can be accepted every second cycle (every third at 6 lanes).
 
 Operations on one histogram address are applied in dispatch order, as if each finished before the next started.
@@ -419,7 +419,7 @@ A drain starts only with a result FIFO entry reserved, counting results in the F
 With ``res_ready`` held low the result FIFO (four entries) fills, the next drain waits, and ``hit_ready`` stays low from the next closing word on.
 Hits and drains therefore stop between operations, never inside one.
 
-Throughput is ``ceil(16 / LANES) * H + 64`` cycles per track of ``H`` hits while results are taken: 1,088 cycles for 512 hits at 8 lanes.
+Throughput is ``ceil(16 / LANES) * H + 64`` cycles per track of ``H`` hits while results are taken: 1,088 cycles for 512 hits at 8 lanes and 1,600 at 6 lanes.
 
 Results
 ~~~~~~~
@@ -584,7 +584,7 @@ BIST follows the level of ``mbist_en``, sampled on ``clk``.
 - When ``mbist_en`` is 1, ``hit_ready`` and ``trk_ready`` fall, operations in the lane pipelines finish, drains in progress finish and their results stay in the result FIFO.
   Open tracks and a record in the one-entry register are dropped without results.
 - Every SRAM then stays idle (``*_MEN`` and ``*_BIST_MEN`` low) for at least one cycle each side of every change of ``*_BIST_EN``.
-- The sequencer runs March C- on all 16 SRAMs at once: w0 up, then r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0.
+- The sequencer runs March C- on all SRAMs at once (16 at 8 lanes, 12 at 6 lanes): w0 up, then r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0.
   The address runs over 0 to 511, and histograms act only on addresses 0 to 255.
   Data is all zeros or all ones, and every read is compared with what it should hold.
 - ``mbist_done`` rises when the sequence is complete and ``*_BIST_EN`` is low again.
@@ -605,6 +605,7 @@ Two take the request and find the block idle, three start the sequencer and rais
 Work in progress delays the start as a whole.
 The last drain's result must have entered the result FIFO, and the last operation must have left the dispatch register (stage D) 14 cycles before.
 A hit accepted at edge ``a`` has its last dispatch slot at ``a + 4``, so it holds the start as idle would at ``a + 18``.
+At 6 lanes the last slot is at ``a + 5`` and the start is held as idle would at ``a + 19``.
 In the clear sweep the last clear is dispatched at the edge that samples ``mbist_en``.
 
 In the table, ``n`` is the edge that samples ``mbist_en`` high, ``r`` the edge that writes the last drain's result into the result FIFO (``res_valid`` rises after it if the FIFO was empty), and ``a`` the edge that accepted the last hit with hypotheses.
@@ -617,7 +618,7 @@ In the table, ``n`` is the edge that samples ``mbist_en`` high, ``r`` the edge t
    * - from idle
      - ``n + 5136``
    * - with hits or drains in progress
-     - ``max(n, r, a + 18) + 5136``
+     - ``max(n, r, a + 18) + 5136`` (``a + 19`` at 6 lanes)
    * - during the clear sweep
      - ``n + 5150``
    * - with ``mbist_en`` high through a core reset

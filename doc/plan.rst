@@ -384,3 +384,100 @@ Timing may only be repaired by rewiring spares, spare buffers as repeaters inclu
 Its sign-off configuration keeps the limits and has a ``[frozen]`` table that starts at release 1.2's final database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``.
 ``except`` then lists the spares and tie cells that the fix rewired, and a clocked spare flip-flop as the clock tree's one new sink, with the reason that their connections change while their base layers stay as they are.
 That stage is written when a fix needs it, and does not exist yet.
+
+Six-lane derivative
+-------------------
+
+The derivative ``bpe6`` is the same block at 6 lanes, which the specification accepts (planned 8, accepted 6 to 8).
+Its function is release 1.2's, built with ``LANES = 6``.
+It has 12 SRAMs (six tables and six histograms), uses four direction bins, and takes three cycles for a hit.
+Ports, pin sides, clocks, modes, resets, BIST and scan are those of release 1.2.
+Its limits are those of ``bpe`` except the cell ceiling of 50,000 and the throughput goal of 1,600 cycles per 512-hit track.
+
+Pipeline and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit takes three slots.
+In slot ``s`` lane ``l`` takes hypothesis ``l + 6 s``, so slots 0 and 1 fill all six lanes and slot 2 gives hypotheses 12 to 15 to lanes 0 to 3 while lanes 4 and 5 idle.
+Of the 18 lane slots of a hit, 16 carry a hypothesis.
+The table index is ``{dir_bin[1:0], column, s[1:0]}`` (2, 5 and 2 bits), so the slot value 3 is never used and a lane needs 384 of its 512 words.
+The third bit of the direction bin (``trk_data[54]``) is not read.
+
+The ingress raises ``hit_ready`` at most every third cycle, and the dispatch issues the three slots on consecutive cycles.
+Slot 2 writes its histogram at edge 15 after acceptance, within the bound of 16 cycles with one to spare.
+A 512-hit track takes 3 x 512 dispatch cycles and 64 for its drain, 1,600 cycles or 13.3 us, against 1,088 at 8 lanes.
+Hypotheses then fill 96% of the cycles, and since two of every 18 lane slots are idle, a lane holds a hypothesis in 85% of all cycles (94% at 8 lanes).
+
+Size
+~~~~
+
+The plan estimated 25,000 cells at 6 lanes.
+The first synthesis (run R013) gave 26,806 standard cells, 7% more: 25,515 logic cells, 1,279 buffers and 12 tie cells, with 477,783 um2 of standard cells by synthesis's own report (477,888 um2 as the floorplan script sums the cells' LEF sizes).
+With the dispatch fix of R34 the netlist of run R015 has 26,754 standard cells and 477,017 um2.
+8 lanes gave 32,115 standard cells with the same settings, so two lanes cost 5,309 cells and the spine, peak finder and pass-through do not shrink with the lanes.
+The ceiling of 50,000 stays well clear of the routed count, which with scan, clock tree, repair, taps and spares lands at about 35,000.
+
+Outline
+~~~~~~~
+
+The macros take 823,443 um2 (6 x 416.64 x 191.34 plus 6 x 419.95 x 136.97).
+Scan flops bring the synthesized cells to 561,408 um2.
+A first placement and route on a provisional die of 1855.20 x 1546.02 um (run R014), sized with release 1.0's growth of 1.12 from scan netlist to routing, showed a growth of 1.106 (561,408 to 621,045 um2), so the routed design takes 1,444,488 um2.
+At 52% and 1.2:1, with the same margins outside the core as at 8 lanes (10.08 um and 11.34 um), that gives a core of 1830.72 x 1519.56 um and a die of 1850.88 x 1542.24 um (2.854 mm2, ratio 1.2001).
+The routed design of run R015 fills 51.9% of that core.
+The die and core stand in ``flow/bpe6.mk``, and the floorplan check holds the derivative to them, to 52% within one point, and to its pins and keep-outs, as it holds release 1.0.
+Sign-off holds the die area to 2.84 to 2.87 mm2 by a goal of the derivative's configuration until the outline joins its limits (R36).
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of the 8-lane block, with three lanes in each half instead of four.
+
+- Hits and tracks enter on the west edge at spine height, into the ingress, geometry and dispatch at the spine's west end.
+- The dispatch broadcasts each slot to all six lanes, and its output register is copied once for each half, lanes 0 to 2 and lanes 3 to 5 (R34).
+- Each lane reads its table and counts in its histogram in its own band, between its two macros.
+- The peak finder gathers the drained counts of all six lanes across the SRAM field into the spine's east end, and results leave on the east edge.
+- The readout bus crosses from north to south through its two register stages, which sit at the two ends of channel P.
+
+From north to south the core holds histograms 0 to 2 (R0, pins down), band N with the logic of lanes 0 to 2, tables 0 to 2 (MX, pins up), the spine, tables 3 to 5 (R0, pins down), band S with lanes 3 to 5, and histograms 3 to 5 (MX, pins up).
+Both macros of a lane face its logic, as at 8 lanes.
+The macros stand in three columns of 420 um, so each row has two channels: A between columns 0 and 1, and P between columns 1 and 2.
+Columns 0 and 1 start at the core's west edge and column 2 ends at its east edge, and the width that the columns leave is shared out evenly over the channels on top of their least widths (40 um for A, 120 um for P).
+On the derivative's core that gives A 245.28 um and P 325.44 um, a spine of 368.1 um, and bands of 250.0 um (N) and 244.8 um (S).
+P lies east of the die's centre, so ``pt_in`` and ``pt_out`` sit in P on the north and south edges at about two thirds of the width, not at the centre as at 8 lanes.
+Soft blockages keep the channels clear beside the macro rows, except in P beside the histograms, where the pass-through stages are fenced.
+A keep-out of 10 um lies along each macro pin edge, and the outer macros are flush with the core's edges.
+The floorplan script finds the lane count from the netlist's macros and draws 6 or 8 lanes from the same rules, and release 1.0's geometry is unchanged by it.
+
+The wide channels leave about 285,000 um2 beside the macro rows to routing alone, so the bands and spine hold the routed cells at about 39% of their own area.
+In the routed layout of run R015 every lane lies in its own band.
+The lanes of the middle column sit over their tables, while those of the outer columns sit 250 to 330 um toward the die's centre, in the band beside channel A or P, because their operands come from the dispatch copies in the spine and their counts go to the peak finder (R35).
+Their read paths still meet with over 1 ns to spare.
+The hot spots are the lanes' multipliers and read registers in the bands, which the placement density of 0.60 spreads.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.0's, drawn on the derivative's die: TopMetal1 pairs on every 24th of the die's width (77.1 um), wider at the taps, Metal5 straps along the SRAM rows, and five taps per rail, at 1/6, 1/2 and 5/6 of the north edge and 1/4 and 3/4 of the south edge.
+The limits are the same: 2% per rail and 1.5% at every clock-tree cell, both at 1.25 times the virus's power, which sign-off holds as 1.6% (17.3 mV) and our own script as 1.2% (13.0 mV) at the virus's own power.
+
+The power virus is the workload of release 1.0 at 6 lanes: a hit every third cycle in tracks of 512 hits, every hypothesis counted in a distinct bin, and the pass-through bus busy in every cycle.
+"Every lane on every cycle" becomes every lane slot that a hypothesis can fill, since lanes 0 to 3 take a hypothesis in every hit cycle and lanes 4 and 5 idle in the third, where the hypothesis number would be 16 or 17, so no stimulus can draw more.
+A track costs the SRAMs almost the same energy at either lane count (8,192 hypotheses at 56.4 pJ, and the drain), spread over 1,600 cycles instead of 1,088.
+From the slow-corner Liberty the SRAMs then draw 295 pJ a cycle against 437 pJ at 8 lanes, so the 50.6 mW that sign-off gave them in release 1.0 becomes about 34 mW.
+The standard cells drew 42.5 mW at 8 lanes.
+Their clock and register part scales with the registers clocked in every cycle (4,583 against 5,702), which gives about 31 mW, and the lanes' datapaths scale with the hypotheses a cycle (5.12 against 7.53), which gives about 3 mW.
+We therefore plan for about 68 mW, 73% of release 1.0's 93.1 mW, and the virus's measured power comes from simulation of the final netlist.
+The current to the farthest cell from a tap falls with the power, and the distances fall with the die (1,851 um wide against 2,092 um), so the drop should be about two thirds of release 1.0's 5.61 mV at the clock-tree cells, and the same strap widths serve.
+
+Clocks
+~~~~~~
+
+The clock plan is release 1.0's: one tree for ``clk`` from the west edge with a skew bound of 0.6 ns, clock gates on each lane, the peak finder, the BIST sequencer and the pass-through data registers, ``ring_clk`` for the ring interface alone, and eight scan chains, 0 to 6 on ``clk`` and 7 on ``ring_clk``.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative gets spare cells by release 1.2's plan and stage, on its own routed database: the same mix, and each register's reach from its own slack at the slow corner.
+R23's fix is already in the derivative's RTL, so the rule that each lane's spares can build R23's patch again does not apply, and no lane patch is given to the planner.
+The reach rule stays, and the floorplan check holds every register to a full mix within its reach.

@@ -129,3 +129,13 @@ reason = "the interface specification gives these bits of the result word as 0"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# OUTLINE
+# Difference: the derivative's own outline, 1.2:1 at 52% of its routed design, a die of
+# 1850.88 x 1542.24 um (2,854,501 um2) fixed from its first placement and route. The goal holds the
+# outline in sign-off, apart from the flow settings that draw it and the floorplan check that reads
+# them.
+[[goal]]
+figure = "die_area_um2"
+min = 2840000
+max = 2870000
