@@ -415,7 +415,7 @@ The plan estimated 25,000 cells at 6 lanes.
 The first synthesis (run R013) gave 26,806 standard cells, 7% more: 25,515 logic cells, 1,279 buffers and 12 tie cells, with 477,783 um2 of standard cells by synthesis's own report (477,888 um2 as the floorplan script sums the cells' LEF sizes).
 With the dispatch fix of R34 the netlist of run R015 has 26,754 standard cells and 477,017 um2.
 8 lanes gave 32,115 standard cells with the same settings, so two lanes cost 5,309 cells and the spine, peak finder and pass-through do not shrink with the lanes.
-The ceiling of 50,000 stays well clear of the routed count, which with scan, clock tree, repair, taps and spares lands at about 35,000.
+With scan, clock tree, repair, taps and 1,751 spare and tie cells, run R015 placed 34,984 cells, well clear of the ceiling of 50,000.
 
 Outline
 ~~~~~~~
@@ -468,7 +468,10 @@ From the slow-corner Liberty the SRAMs then draw 295 pJ a cycle against 437 pJ a
 The standard cells drew 42.5 mW at 8 lanes.
 Their clock and register part scales with the registers clocked in every cycle (4,583 against 5,702), which gives about 31 mW, and the lanes' datapaths scale with the hypotheses a cycle (5.12 against 7.53), which gives about 3 mW.
 We therefore plan for about 68 mW, 73% of release 1.0's 93.1 mW, and the virus's measured power comes from simulation of the final netlist.
-The current to the farthest cell from a tap falls with the power, and the distances fall with the die (1,851 um wide against 2,092 um), so the drop should be about two thirds of release 1.0's 5.61 mV at the clock-tree cells, and the same strap widths serve.
+The current falls with the power and the distances with the die (1,851 um wide against 2,092 um), so we expected about two thirds of release 1.0's drop of 5.61 mV.
+Run R015 measured 65.1 mW and a worst drop of 8.08 mV (0.75%), 7.51 mV at a clock-tree cell, at the pass-through stages in channel P.
+At 8 lanes P lay under the middle north tap, and at 6 lanes it lies between the taps at 1/2 and 5/6 of the width, so the stages' current crosses 180 to 500 um of Metal5 from the tap straps.
+The drop stays under half of either limit, so the taps keep release 1.0's positions, which the chip's TopMetal2 rails can then share, and the same strap widths serve.
 
 Clocks
 ~~~~~~
