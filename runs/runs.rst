@@ -125,3 +125,30 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 777,155 (1.2)
      - ``r012_release_1_2.rst``
 
+   * - R013
+     - six-lane derivative: first synthesis
+     - -0.32 (estimate, no repair)
+     - -7.3
+     - 
+     - 
+     - 
+     - 477,783
+     - ``r013_bpe6_synthesis.rst``
+   * - R014
+     - six-lane derivative on a provisional die: placement, tree, route, post-route repair
+     - +1.119 (slow), +3.461 (fast)
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 router
+     - 621,045
+     - ``r014_bpe6_first_placement.rst``
+   * - R015
+     - six-lane derivative on its outline: GDS with spares, whole sign-off (all but record passed), own scripts
+     - +1.127 (slow), +3.350 (fast)
+     - 0
+     - +0.042 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 640,396 (with spares)
+     - ``r015_bpe6_first_pass.rst``

@@ -112,14 +112,14 @@ Checks that cannot apply
 Mutants and coverage
 --------------------
 
-``signoff run signoff/bpe6.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_bpe6_full`` on the final patches gave:
+The whole sign-off run of the derivative's first full pass (run R015) gave these figures, as did the same checks run alone on the testbench patch with the first RTL patch, before the dispatch fix of R34:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Six lanes
-     - Release 1.2
+     - Release 1.2 (R012)
    * - mutants over all modules
      - 29 of 30
      - 28 of 30
