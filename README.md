@@ -144,11 +144,12 @@ The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 and 1.2 (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 and 1.2 (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for the six-lane derivative (its sources and testbench, placement, equivalence, early sign-off and floorplan check) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
-| `make signoff RUN=name` | for releases 1.0, 1.1 and 1.2 in turn: the layout to GDS, the whole sign-off run, the netlist simulations, the floorplan check, the drop at clock-tree cells, the IR maps and the skew; `RUN` names the run in the pictures. `SIGNOFF_FLAGS=--record` records release 1.2's figures, while 1.0 and 1.1 are held to theirs. It first checks the Python modules that its last steps need |
+| `make signoff RUN=name` | for releases 1.0, 1.1 and 1.2 and then the six-lane derivative in turn: the layout to GDS, the whole sign-off run, the netlist simulations (for the derivative with a stuck cell in each of its 12 SRAMs), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records the derivative's figures, while the three releases are held to theirs. It first checks the Python modules that its last steps need |
 | `make eco-src`, `eco-synth`, `eco-layout`, `eco-final` | release 1.1: the patched copies of RTL and testbench in `build/eco/src`, their synthesis, the patch placed and routed into release 1.0's final database, and the flow's final steps on it (`tools/eco.mk`) |
 | `make spare-src`, `spare-layout`, `spare-final` | release 1.2: the patched testbench in `build/spare/src`, the spare plan and its cells placed and tied in release 1.1's final database, and the flow's final steps on it (`tools/spare.mk`) |
+| `make bpe6-src`, `bpe6-synth`, `bpe6-place`, `bpe6-final`, `bpe6-spare` | the six-lane derivative: its patched copies in `build/bpe6/src`, synthesis, the flow of release 1.0 with `flow/bpe6.mk` in `build/bpe6/flow`, and its spare cells in `build/bpe6/spare` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make views` | the hand-off of the newest signed-off release, 1.2, in `build/views/1.2`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
 | `make views-1.0`, `views-1.1`, `views-1.2` | the hand-off of one release in `build/views/RELEASE` |
@@ -166,12 +167,12 @@ Build results go to `build/`, which may be a link to a folder elsewhere.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for chip integration |
 | `rtl/` | the RTL of release 1.0, one module per file (`rtl/files.f`), locked |
-| `eco/` | release 1.1's changes to the RTL and the testbench, and in `eco/spare/` release 1.2's to the testbench, as patches that `make eco-src` and `make spare-src` apply to copies |
+| `eco/` | release 1.1's changes to the RTL and the testbench, in `eco/spare/` release 1.2's to the testbench, and in `eco/bpe6/` the six-lane derivative's to both with its testbench notes, as patches that `make eco-src`, `make spare-src` and `make bpe6-src` apply to copies |
 | `tb/` | the self-checking testbench of the top level and its SRAM models (`tb/README.rst`) |
-| `model/` | the Python reference model and the generator of the testbench's replay case |
+| `model/` | the Python reference model and the generator of the testbench's replay cases (`--lanes 6` for the derivative's, in `tests/cases/bpe6`) |
 | `tests/` | model tests, the tests of the floorplan, scan, ECO patch and moved-cell scripts, netlist simulations, the cases they read, and the faults that sign-off plants (`tests/faults`) |
 | `constraints/` | constraints for the modes func, mbist and shift |
-| `flow/` | flow settings, floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, spare-cell, picture and hand-off scripts |
-| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) and the specification's limits |
+| `flow/` | flow settings (`config.mk`, the derivative's `bpe6.mk`, the stage timing's `timing.mk`), floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, spare-cell, picture and hand-off scripts |
+| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) and of the six-lane derivative (`bpe6.toml`), and the specification's limits (`bpe.limits.toml`, `bpe6.limits.toml`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | make includes, scripts and notes for the synthesis, place-and-route, simulation and equivalence tools |
