@@ -152,3 +152,12 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 640,396 (with spares)
      - ``r015_bpe6_first_pass.rst``
+   * - R016
+     - clean checkout: releases 1.0, 1.1 and 1.2 and the six-lane derivative to GDS, all four whole sign-off runs (PASS), own scripts
+     - +1.127 (slow), +3.350 (fast), derivative
+     - 0
+     - +0.042 (fast), derivative
+     - 0
+     - 0 router, 0 deck
+     - 640,396 (derivative)
+     - ``r016_bpe6_closing.rst``

@@ -15,6 +15,22 @@ bpe,setup_slack_ns,1.12935
 bpe,synth_cells,32115
 bpe,timed_endpoints,54285
 bpe,wire_length_um,2.55582e+06
+bpe6,bench_track_cycles,1600
+bpe6,bench_virus_end_ns,127659
+bpe6,bench_virus_start_ns,34237
+bpe6,cell_area_um2,640396
+bpe6,core_area_um2,2.78189e+06
+bpe6,die_area_um2,2.8545e+06
+bpe6,excepted_endpoints,3430
+bpe6,exceptions,15
+bpe6,hold_slack_ns,0.041884
+bpe6,max_delays_ns,48.316
+bpe6,period_ns,8.316
+bpe6,power_mw,65.1453
+bpe6,setup_slack_ns,1.12683
+bpe6,synth_cells,26754
+bpe6,timed_endpoints,44988
+bpe6,wire_length_um,2.08114e+06
 bpe_eco,bench_track_cycles,1088
 bpe_eco,bench_virus_end_ns,90653
 bpe_eco,bench_virus_start_ns,27037
