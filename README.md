@@ -12,6 +12,23 @@ Both come from run R007 (release 1.0).
 Release 1.1 adds 71 cells to that layout and moves none, so it looks the same at this scale; `doc/eco_region.png` (run R009) shows the patched cells beside lane 5's BIST pin registers.
 Release 1.2 adds spare cells in free sites of 1.1's layout, and `doc/spare_clusters.png` (run R012) shows their clusters over it.
 
+## Six-lane derivative bpe6
+
+The derivative `bpe6` is the same block at 6 lanes, which the specification accepts: release 1.2's function built with `LANES = 6`, with 12 SRAMs, four direction bins and a hit every third cycle, so a 512-hit track takes 1,600 cycles.
+Its RTL and testbench are release 1.2's with the patches of `eco/bpe6/` (`make bpe6-src`), and its layout is made by release 1.0's flow scripts with its own settings, `flow/bpe6.mk`.
+The plan (`doc/plan.rst`, Six-lane derivative) derives its size, outline, floorplan, grid, clocks and spares, and `doc/design_review.rst` holds its findings R33 to R39.
+
+![Routed layout of the derivative by unit](doc/bpe6_layout.png)
+
+The picture and `doc/bpe6_grid.png` come from run R016 at commit a8ceb5f.
+
+- The die is 1850.88 x 1542.24 um (core 1830.72 x 1519.56 um, 1.2:1), fixed from the first placement and route, and the routed design fills 51.9% of the core with 621,700 um2 of standard cells before the spares and 823,443 um2 of SRAMs (R015, R016).
+- Synthesis gives 26,754 standard cells, against the plan's first estimate of 25,000, and the routed block with spares holds 34,984 cells.
+- The six-lane testbench passes all 12 runs with 1,600 cycles a track, and the RTL showed no fault at 6 lanes. One change of the RTL patch feeds the dispatch's two copies by half (R34).
+
+Its state at run R016, from a clean checkout of commit a8ceb5f (`runs/r016_bpe6_closing.rst`): `SIGNOFF PASS bpe6: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with setup +1.127 ns (slow), hold +0.042 ns (fast), 65.1 mW for the virus and a worst static drop of 0.75%, and our own scripts passed.
+The derivative passes its sign-off but is not released: its outline is not yet among its locked limits, its closure and release follow, and it has no hand-off views.
+
 ## Release 1.2
 
 Release 1.2 is commit 62e4604, judged by run R012 from a clean checkout (`runs/r012_release_1_2.rst`).
