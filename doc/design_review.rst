@@ -192,8 +192,8 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
    * - R36
      - The derivative's locked limits carry no outline goal, and the floorplan check reads the same settings file that draws the die, so a changed outline would move the layout and its check together, as R18 found at 8 lanes.
      - medium
-     - The derivative's configuration has a goal on ``die_area_um2`` of 2.84 to 2.87 mm2 around its die of 2,854,501 um2, until the outline joins the limits.
-     - sign-off goals of ``bpe6``
+     - Closed. The derivative's locked limits hold a goal on ``die_area_um2`` of 2.82 to 2.86 mm2 around its die of 2,854,501 um2, and its configuration's own goal of 2.84 to 2.87 mm2, which stood in until then, is removed.
+     - the locked goal of ``bpe6`` in the release run R017
    * - R37
      - The interface specification gave 8-lane values where 6 lanes differ: two dispatch slots at edges 3 and 4, 16 SRAMs in BIST, the last slot at ``a + 4`` and the BIST start held to ``a + 18``, against three slots at edges 3 to 5, 12 SRAMs, ``a + 5`` and ``a + 19`` at 6 lanes.
      - low

@@ -426,7 +426,7 @@ A first placement and route on a provisional die of 1855.20 x 1546.02 um (run R0
 At 52% and 1.2:1, with the same margins outside the core as at 8 lanes (10.08 um and 11.34 um), that gives a core of 1830.72 x 1519.56 um and a die of 1850.88 x 1542.24 um (2.854 mm2, ratio 1.2001).
 The routed design of run R015 fills 51.9% of that core.
 The die and core stand in ``flow/bpe6.mk``, and the floorplan check holds the derivative to them, to 52% within one point, and to its pins and keep-outs, as it holds release 1.0.
-Sign-off holds the die area to 2.84 to 2.87 mm2 by a goal of the derivative's configuration until the outline joins its limits (R36).
+Sign-off holds the die area to 2.82 to 2.86 mm2 by a goal of the derivative's locked limits (R36).
 
 Floorplan
 ~~~~~~~~~

@@ -85,3 +85,12 @@ output_ns = [0.0, 4.2]
 [[goal]]
 figure = "bench_track_cycles"
 max = 1600
+
+# OUTLINE
+# Fixed from the derivative's first placement and route: 1.2:1 at 52% utilization of the routed
+# design (about 621,000 um2 of standard cells and 823,443 um2 of SRAMs in a 1830.72 x 1519.56 um
+# core), a die of 1850.88 x 1542.24 um
+[[goal]]
+figure = "die_area_um2"
+min = 2820000
+max = 2860000

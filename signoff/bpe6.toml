@@ -131,11 +131,5 @@ from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
 # OUTLINE
-# Difference: the derivative's own outline, 1.2:1 at 52% of its routed design, a die of
-# 1850.88 x 1542.24 um (2,854,501 um2) fixed from its first placement and route. The goal holds the
-# outline in sign-off, apart from the flow settings that draw it and the floorplan check that reads
-# them.
-[[goal]]
-figure = "die_area_um2"
-min = 2840000
-max = 2870000
+# The derivative's outline, a die of 1850.88 x 1542.24 um (2,854,501 um2), is held by the
+# die-area goal of its locked limits (2.82 to 2.86 mm2), so the configuration has no goal of its own.
