@@ -15,7 +15,7 @@ include tools/netlist_sim.mk
 
 # CI
 check: test-model function function-eco function-spare place equiv early check-floorplan \
-	function-bpe6 bpe6-place bpe6-equiv bpe6-early bpe6-check-floorplan
+	function-bpe6 function-bpe6-kit bpe6-place bpe6-equiv bpe6-early bpe6-check-floorplan
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -62,6 +62,7 @@ signoff: python-modules final eco-final spare-final spare-src bpe6-spare bpe6-sr
 		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --r23-patch $(ECO_FLOW)/patch.txt
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_spare IR_PICTURES=$(SIGNOFF_OUT)/bpe_spare
 	signoff run $(BPE6_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe6
+	$(MAKE) function-bpe6-kit
 	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(BPE6_SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(BPE6_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)" NETSIM_LANES=6
 	python3 scripts/check_floorplan.py --def $(BPE6_SPARE_FLOW)/bpe_spare.def --config $(BPE6_SETTINGS) --lanes 6 \
@@ -182,6 +183,24 @@ bpe6-synth: bpe6-src
 
 function-bpe6: bpe6-src
 	signoff run $(BPE6_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_bpe6
+
+# The derivative's bench with the kit's own SRAM models in place of the testbench's: a copy of the
+# configuration in build/bpe6/kit whose macro models are the kit's wrappers and cores, with
+# FUNCTIONAL defined ahead of them. The kit's models take no stuck cell and make neither pin check of
+# the testbench's models, so the fault run there checks only that BIST passes.
+BPE6_KIT_DIR := $(BPE6_DIR)/kit
+BPE6_KIT_CONFIG := $(BPE6_KIT_DIR)/bpe6_kit.toml
+KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+.PHONY: function-bpe6-kit
+function-bpe6-kit: bpe6-src
+	rm -rf $(BPE6_KIT_DIR)
+	mkdir -p $(BPE6_KIT_DIR)
+	echo '`define FUNCTIONAL' > $(BPE6_KIT_DIR)/functional.v
+	python3 scripts/kit_models_config.py --config $(BPE6_CONFIG) --out $(BPE6_KIT_CONFIG) \
+		--model RM_IHPSG13_1P_512x32_c2_bm_bist=$(BPE6_KIT_DIR)/functional.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		--model RM_IHPSG13_2P_256x16_c2_bm_bist=$(BPE6_KIT_DIR)/functional.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+	signoff run $(BPE6_KIT_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/function_bpe6_kit
 
 # The derivative's layout, by the same flow and scripts as release 1.0's, driven by its settings.
 BPE6_FLOW := $(BPE6_DIR)/flow

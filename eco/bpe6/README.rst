@@ -47,6 +47,35 @@ Beyond the seeds that sign-off runs, seeds 2 to 41 of ``workload``, ``random``, 
    * - ``model``
      - the reference model's six-lane cases in ``tests/cases/bpe6``
 
+Runs with the kit's SRAM models
+-------------------------------
+
+Every run above was also run with the kit's own SRAM models in place of the testbench's models in ``tb/models/``.
+``make function-bpe6-kit`` writes a copy of the derivative's sign-off configuration in ``build/bpe6/kit`` whose two macro entries name the kit's wrappers (``RM_IHPSG13_1P_512x32_c2_bm_bist.v``, ``RM_IHPSG13_2P_256x16_c2_bm_bist.v``) and behavioral cores (``RM_IHPSG13_1P_core_behavioral_bm_bist.v``, ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``), with ``FUNCTIONAL`` defined ahead of them, and runs sign-off's ``design`` and ``bench`` checks on it (``scripts/kit_models_config.py`` changes only the model lines, and fails on a macro that has no entry or a model file that is missing).
+CI and ``make signoff`` run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Outcome with the kit's models
+   * - ``workload``
+     - ``BENCH PASS``, virus window 34,237 to 127,659 ns and ``track_cycles`` 1,600, as with the testbench's models
+   * - ``random`` (seed 1), ``slots``, ``results``, ``core_reset``, ``ring``
+     - ``BENCH PASS``
+   * - ``mbist``, ``mbist_reset``
+     - ``BENCH PASS``
+   * - ``mbist_fault`` (three runs)
+     - ``BENCH PASS``: the kit's models take no stuck or coupled cell, so each run prints ``no probe finds a faulty cell, so BIST must pass`` and checks only that BIST passes
+   * - ``model``
+     - ``BENCH PASS``
+
+The fault runs need the testbench's models, which plant the stuck or coupled cell that BIST must find; with the kit's models they check only a clean BIST.
+The two pin checks of the testbench's models (an access next to a change of ``*_BIST_EN``, and a ``*_DLY`` pin not tied to 1) are not made with the kit's models.
+The first run was at the commit that added the target, with all twelve runs passing in 100 s; the record of each release run gives its own outcome.
+No run failed, so this gave no finding.
+
 Six-lane statements
 -------------------
 
