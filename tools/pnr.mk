@@ -241,7 +241,7 @@ PNR_OPEN = $(PNR_VIEWER) -no_splash -no_init -threads $(PNR_CORES) -exit
 # $(1) views folder, $(2) final GDS, $(3) final DEF, $(4) SPEF path before _slow.spef or _fast.spef,
 # $(5) final database, $(6) final netlist, $(7) workload of the testbench, $(8) sign-off
 # configuration, $(9) its output folder for the IR run, $(10) more options of the scan check,
-# $(11) the name prefix of spare cells
+# $(11) the name prefix of spare cells, $(12) more netlist simulations and their settings
 define handoff_views
 	rm -rf $(1)
 	mkdir -p $(1)/simulation
@@ -266,18 +266,25 @@ define handoff_views
 		done; \
 	done
 	test -s $(1)/bpe.lef && test -s $(1)/bpe_slow.lib && test -s $(1)/bpe_fast.lib
-	$(MAKE) --no-print-directory virus-saif netsim NETSIM_NETLIST=$(6) NETSIM_DIR=$(1)/netsim \
+	$(MAKE) --no-print-directory virus-saif netsim $(12) NETSIM_NETLIST=$(6) NETSIM_DIR=$(1)/netsim \
 		NETSIM_WORKLOAD="$(7)" NETSIM_SCAN_OPTIONS="$(10)"
 	cp $(1)/netsim/virus/bpe_virus.saif $(1)/netsim/virus/window.txt $(1)/
-	for run in scan xprop bist/clean bist/stuck virus; do \
-		cp $(1)/netsim/$$run/sim.log $(1)/simulation/$$(echo $$run | tr / _).log; \
+	for run in scan xprop virus $$(cd $(1)/netsim && ls -d bist/*/); do \
+		run=$${run%/}; cp $(1)/netsim/$$run/sim.log $(1)/simulation/$$(echo $$run | tr / _).log; \
 	done
 	cp $(1)/netsim/scan/chains.json $(1)/simulation/
 	rm -rf $(1)/netsim
 	signoff run $(8) --only ir --out $(9)
 	python3 scripts/ir_map.py --out $(9) --pictures $(1) --tap-currents $(1)/bpe_taps.csv
+	mkdir -p $(1)/read_views
+	CORNER_LIBS="$(PNR_SLOW_LIBS)" FINAL_DB=$(abspath $(5)) DESIGN_SDC=$(abspath $(PNR_SDC)) \
+		FACTS=$(abspath $(1))/read_views/database.facts $(PNR_RUN) $(abspath flow/dump_database.tcl) \
+		> $(1)/read_views/database.log 2>&1 || { tail -n 20 $(1)/read_views/database.log; exit 1; }
+	python3 scripts/unloaded_pins.py --netlist $(1)/bpe_final.v --lef $(PNR_LEFS) $(if $(11),--spare-prefix $(11)) \
+		--list $(1)/unloaded_pins.txt > $(1)/unloaded_pins.log 2>&1 || { cat $(1)/unloaded_pins.log; exit 1; }
 	VIEW_DIR=$(abspath $(1)) KIT_LEFS="$(PNR_LEFS)" SLOW_LIBS="$(PNR_SLOW_LIBS)" FAST_LIBS="$(PNR_FAST_LIBS)" \
 		SPARE_PREFIX="$(11)" LOG_DIR=$(abspath $(1))/read_views READ_REPORT=$(abspath $(1))/read_views.txt \
+		FACTS=$(abspath $(1))/read_views/database.facts UNLOADED_LIST=$(abspath $(1))/unloaded_pins.txt \
 		READ_THREADS=$(PNR_CORES) $(PNR_OPEN) $(abspath flow/read_views.tcl)
 	ls $(1)
 endef
