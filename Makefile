@@ -225,6 +225,15 @@ bpe6-check-floorplan: bpe6-place
 	python3 scripts/check_floorplan.py --def $(BPE6_FLOW)/bpe_placed.def --config $(BPE6_SETTINGS) --lanes 6 \
 		--cell-growth 1.052
 
+# The derivative's hand-off views in build/views/bpe6, from the final database with its spares, as
+# release 1.2's, with the BIST run of a stuck cell in each of its 12 SRAMs.
+BPE6_SPARE_RESULTS = $(BPE6_SPARE_FLOW)/results/ihp-sg13g2/bpe/spare
+BPE6_WORKLOAD = -I $(BPE6_SRC)/tb $(BPE6_SRC)/tb/bpe_tb.sv +test=workload +period_ns=8.316
+
+.PHONY: views-bpe6
+views-bpe6: bpe6-spare bpe6-src
+	$(call handoff_views,$(PNR_VIEWS_ROOT)/bpe6,$(BPE6_SPARE_FLOW)/bpe_spare.gds,$(BPE6_SPARE_FLOW)/bpe_spare.def,$(BPE6_SPARE_FLOW)/spare,$(BPE6_SPARE_RESULTS)/6_final.odb,$(BPE6_SPARE_FLOW)/bpe_spare.v,$(BPE6_WORKLOAD),$(BPE6_CONFIG),build/signoff/views_bpe6,--spare-prefix $(SPARE_PREFIX),$(SPARE_PREFIX),bist-faults NETSIM_LANES=6)
+
 # Spare cells on the derivative's routed database, by release 1.2's plan and stage. R23's fix is
 # in the derivative's RTL, so no lane patch is given and only the reach rule holds.
 BPE6_FINAL_DIR := $(abspath $(BPE6_FLOW))

@@ -181,6 +181,51 @@ proc read_layout {} {
     [llength $pins] signal pins"
 }
 
+# Every driver pin without a load and without parasitics must be one that the netlist's own trace
+# (scripts/unloaded_pins.py, UNLOADED_LIST) names as a spare's or a macro's open output; input
+# ports carry their pins' capacitance in the SPEF and are not among them.
+proc trace_open_pins {open_pins what} {
+  if {![info exists ::env(UNLOADED_LIST)] || ![file readable $::env(UNLOADED_LIST)]} {
+    found fail "$what: the trace of unloaded pins (UNLOADED_LIST) cannot be read"
+    return
+  }
+  set file [open $::env(UNLOADED_LIST)]
+  set traced {}
+  set kinds {}
+  foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line kind instance master pin
+    if {$kind eq "input"} continue
+    set name [string map {\\ ""} "$instance/$pin"]
+    dict set traced $name $kind
+    dict incr kinds $kind
+  }
+  close $file
+  set untraced {}
+  set seen [dict create]
+  foreach name $open_pins {
+    dict set seen $name 1
+    if {![dict exists $traced $name]} {
+      lappend untraced $name
+    }
+  }
+  set unseen {}
+  foreach name [dict keys $traced] {
+    if {![dict exists $seen $name]} {
+      lappend unseen $name
+    }
+  }
+  if {[llength $untraced]} {
+    found fail "$what: [llength $untraced] open driver pins are not in the trace of unloaded pins, first: [lindex $untraced 0]"
+  }
+  if {[llength $unseen]} {
+    found fail "$what: [llength $unseen] traced unloaded pins are not open here, first: [lindex $unseen 0]"
+  }
+  if {![llength $untraced] && ![llength $unseen]} {
+    found read "$what: the [llength $open_pins] open driver pins are the traced ones\
+      ([join [lmap {kind count} $kinds { list $count $kind }] {, }])"
+  }
+}
+
 # A hand-off SDC with its corner's SPEF on the netlist, as the chip's timing run reads them.
 proc read_constraints {mode corner} {
   set view_dir $::env(VIEW_DIR)
@@ -208,6 +253,7 @@ proc read_constraints {mode corner} {
     found fail "bpe_$corner.spef leaves drivers partly unannotated"
   }
   set open 0
+  set open_pins {}
   foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} continue
@@ -218,6 +264,7 @@ proc read_constraints {mode corner} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       incr open
+      lappend open_pins [string map {\\ ""} $name]
       continue
     }
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
@@ -225,8 +272,10 @@ proc read_constraints {mode corner} {
       found fail "bpe_$corner.spef has no parasitics for $name, which drives [llength $loads] pins"
     } else {
       incr open
+      lappend open_pins [string map {\\ ""} $name]
     }
   }
+  trace_open_pins $open_pins [file tail $sdc]
 
   quiet [file tail $sdc] [list read_sdc $sdc]
 
@@ -383,6 +432,26 @@ if {[dict size $lists] == 3} {
     lappend report "fail: the LEF pins, the netlist ports and the DEF pins differ"
     set failed 1
   }
+}
+
+# THE FINAL DATABASE
+# The views against the facts of the final database (flow/dump_database.tcl, FACTS).
+if {![info exists ::env(FACTS)] || ![file readable $::env(FACTS)]} {
+  lappend report "fail: the facts of the final database (FACTS) cannot be read, so no view was held to it"
+  set failed 1
+} else {
+  set compare [file join [file dirname [file normalize [info script]]] .. scripts views_vs_db.py]
+  set status [catch {exec python3 $compare --facts $::env(FACTS) --lef $view_dir/bpe.lef \
+    --liberty {*}[lmap corner $corners { string cat $view_dir/bpe_$corner.lib }] --netlist $view_dir/bpe_final.v \
+    --spef {*}[lmap corner $corners { string cat $view_dir/bpe_$corner.spef }] 2>@1} output]
+  set lines [lsearch -all -inline -regexp [split $output "\n"] {^(read|note|fail): }]
+  if {$status && ![llength [lsearch -all -regexp $lines {^fail: }]]} {
+    lappend lines "fail: views_vs_db.py ended without a finding: [lindex [split $output "\n"] end]"
+  }
+  if {$status || [llength [lsearch -all -regexp $lines {^fail: }]]} {
+    set failed 1
+  }
+  lappend report {*}$lines
 }
 
 set file [open $::env(READ_REPORT) w]
