@@ -14,7 +14,8 @@ def reconnect(lines, instance, pin, expression):
     pattern = re.compile(r"\.%s\s*\((?:[^()]|\([^()]*\))*\)" % re.escape(pin))
     for number in range(instance.line - 1, len(lines)):
         if pattern.search(lines[number]):
-            lines[number] = pattern.sub(f".{pin}({expression})", lines[number], count=1)
+            # Escaped names hold backslashes, so the replacement is taken literally.
+            lines[number] = pattern.sub(lambda _: f".{pin}({expression})", lines[number], count=1)
             return
         if ";" in lines[number]:
             break
