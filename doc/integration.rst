@@ -9,6 +9,7 @@ Views
 
 ``make views`` writes the views of the newest signed-off release, release 1.2, to ``build/views/1.2``.
 ``make views-1.0``, ``make views-1.1`` and ``make views-1.2`` write those of each release to ``build/views/1.0``, ``build/views/1.1`` and ``build/views/1.2``, and ``make signoff`` judges all three releases.
+The six-lane derivative ``bpe6`` has views of its own, which ``make views-bpe6`` writes to ``build/views/bpe6`` (see Six-lane derivative below).
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +84,20 @@ Each views target ends by reading every view the way the chip team will, in plai
 - Each hand-off SDC is read on the netlist with the SPEF of its corner, followed by ``check_setup``, ``report_checks``, ``report_tns`` and ``report_worst_slack``.
 
 A read that fails or warns, an object that a constraint does not match, an unconstrained endpoint, an unclocked register, a loaded net without parasitics or an input port with neither an input delay nor a bound fails the views target.
+
+The views are then held to the final database that they were written from.
+A session reads that database alone and writes its facts (``flow/dump_database.tcl``), and ``scripts/views_vs_db.py`` compares them with the views as text:
+
+- the LEF's block size, pin names and directions, and every pin shape with its layer and place, which gives its side, and an obstruction over the whole block on exactly the routing layers that the database occupies
+- each Liberty view's port names and directions and its clock ports, and a timing arc on exactly the ports that the database's timing under the flow's constraints reaches (a setup or recovery check on an input, a clock-to-output arc on an output)
+- the netlist's instances with their masters, fill cells left out, the net on every instance pin, and its ports
+- the nets of each SPEF, which must be the database's signal nets that have wires or join a port
+
+The GDS, the Liberty's delays, the SPEF's values and the DEF, which is a copy of the final DEF, are not compared with the database, and the report says so.
+Each driver pin that the SDC reads count as open must also be one that ``scripts/unloaded_pins.py`` traced in the netlist (``unloaded_pins.txt``), and each traced pin must be open there.
+A difference in any of these fails the views target.
+The comparison's tests plant a moved pin, a pin on another layer, a missing or partial obstruction, another block size, a missing or an extra arc, a changed direction, a pin on another net, another master, a missing instance and a missing SPEF net, and each must fail.
+The trace check was seen to fail once on the derivative's views, with one spare output taken off the trace.
 A driver pin without parasitics whose net has no load is only counted.
 ``rst_n`` and ``ring_rst_n`` have no input delay because ``set_max_delay`` bounds them.
 
@@ -337,3 +352,152 @@ The netlist simulation of the scan chains runs this sequence, and the shift cons
 - A bit applied after shift edge k leaves ``scan_out`` after edge k + L, for a chain of L flip-flops.
 - To capture, ``scan_en`` falls 16 ns after a rising edge of ``clk`` and rises 16 ns after the next, so every flip-flop captures on exactly one edge of its own clock.
 - After the capture the last flip-flop of each chain is already on ``scan_out``, and the chain unloads in L - 1 further shift edges while the next pattern is loaded.
+
+Six-lane derivative
+-------------------
+
+The derivative ``bpe6`` is release 1.2's function built with six lanes, with its own outline, layout and spare cells.
+Its ports, their edges and layers, the supply taps, both clocks, both resets, the scan ports and the hand-off files are those of release 1.2, and its timing views replace release 1.2's one for one.
+``make views-bpe6`` writes them to ``build/views/bpe6`` from the derivative's final database with its spares, with the BIST simulations of a stuck cell in each of its SRAMs (``simulation/bist_table-N.log`` and ``simulation/bist_hist-N.log`` for lanes 0 to 5).
+The figures below come from release run R017 and its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``bpe6``
+     - Release 1.2
+   * - die
+     - 1850.88 x 1542.24 um (2.854 mm2)
+     - 2091.84 x 1742.58 um (3.645 mm2)
+   * - ``pt_in_data``, ``pt_in_valid`` on the north edge
+     - x = 1106.40 to 1409.76 um, centred at 68% of the width
+     - centred on the edge
+   * - ``pt_out_data``, ``pt_out_valid``, ``scan_out`` on the south edge
+     - x = 1106.40 to 1409.76 um
+     - centred on the edge
+   * - west pins (hits, tracks, ring, clocks, resets, test)
+     - y = 595.56 to 941.22 um
+     - as the interface specification places them
+   * - ``res_data``, ``res_valid``, ``res_ready`` on the east edge
+     - y = 597.24 to 939.96 um
+     - as the interface specification places them
+   * - SRAMs
+     - 12: six tables of 512 x 32 and six histograms of 256 x 16
+     - 16
+   * - a hit accepted
+     - every third cycle at most
+     - every second cycle at most
+   * - track of 512 hits
+     - 1,600 cycles
+     - 1,088 cycles
+   * - ``trk_data[54]``
+     - ignored, since the table index keeps two bits of the direction bin
+     - bit 2 of the direction bin
+   * - table read of lane 6 or 7 over the ring
+     - answers 0
+     - the lane's word
+   * - scan chains
+     - 5,752 flip-flops, at most 767 on a chain, 767 shift cycles a load
+     - 6,917 flip-flops, 931 shift cycles
+   * - spare cells
+     - 55 mixes of 24 cells, 55 spare flip-flops unclocked
+     - 70 mixes, 70 spare flip-flops
+   * - driver pins without a load
+     - 1,416: 1,320 spare outputs and ``A_DOUT[15:0]`` of the six histograms
+     - 1,808
+
+All pins lie on Metal2 and Metal3 on the same edges as in release 1.2.
+The pass-through channel lies east of the die's centre, so the readout block's 128-bit bus meets the block at about two thirds of its width on both edges and must be routed there at the chip level.
+
+BIST at six lanes
+~~~~~~~~~~~~~~~~~
+
+The sequencer runs March C- on all 12 SRAMs at once, so no SRAM waits for another and ``mbist_fail`` reports a miscompare in any of them.
+Each table is marched over its 512 addresses and each histogram over the lower 256, written through port A and read through port B.
+From idle ``mbist_done`` rises 5,136 cycles after the edge that samples ``mbist_en`` high, as at eight lanes, because the 512 table addresses set the run time.
+Behind hits the start is held to ``a + 19`` instead of ``a + 18``, because the last dispatch slot is at ``a + 5`` (Memory BIST, BIST run time, in the interface specification).
+In the BIST simulation of the final netlist ``mbist_done`` rises 5,149 cycles after ``mbist_en``, which is raised as soon as ``hit_ready`` rises after the reset's sweep.
+A stuck cell in each of the 12 SRAMs, one run at a time, raised ``mbist_fail`` in all 12 runs.
+
+Power and IR drop at six lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power virus is the workload at six lanes: a hit every third cycle in tracks of 512 hits, every hypothesis in a distinct bin, and the pass-through bus busy in every cycle.
+Its window runs from 34,237 to 127,659 ns.
+Sign-off computes 65.1 mW at the slow corner, which draws 60.3 mA from each rail at 1.08 V.
+The taps keep release 1.2's fractions of the edges on the smaller die, 30 um wide on TopMetal1, with north taps at y = 1536.57 um and south taps at y = 5.67 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Centre x (um)
+     - Current (mA)
+   * - VDD
+     - north
+     - 290.98
+     - 12.71
+   * - VDD
+     - south
+     - 445.22
+     - 11.65
+   * - VDD
+     - north
+     - 907.94
+     - 15.10
+   * - VDD
+     - south
+     - 1370.66
+     - 9.14
+   * - VDD
+     - north
+     - 1524.90
+     - 11.72
+   * - VSS
+     - north
+     - 325.98
+     - 13.63
+   * - VSS
+     - south
+     - 480.22
+     - 10.98
+   * - VSS
+     - north
+     - 942.94
+     - 15.42
+   * - VSS
+     - south
+     - 1405.66
+     - 9.11
+   * - VSS
+     - north
+     - 1559.90
+     - 11.22
+
+No tap carries more than 26% of its rail's current.
+The worst static drop inside the block is 8.02 mV on VDD and 8.08 mV on VSS at the virus's power (0.74% and 0.75% of 1.08 V), at the pass-through stages in channel P.
+At clock-tree cells the worst is 7.51 mV (0.70%) on VSS, at the pass-through's first clock gate, against the 1.5% that the requirement allows there at 1.25 times the power.
+The requirement allows 2% per rail at 1.25 times the virus's power, shared between the block and the chip, since their drops add.
+At 1.25 times the power the block's drop scales to 10.1 mV (0.94%), so the chip's own drop down to the taps must stay within 11.5 mV (1.06%) at 1.25 times the block's virus power, or 9.2 mV at the virus's power.
+For the block of release 1.2 the same share is 7.0 mV (0.65%) of the 21.6 mV.
+
+Hand-off constraints at six lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are those of release 1.2, and the hand-off constraints add the derivative's own clock arrivals at its reference registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, early and late
+     - ``ring_clk``, early and late
+   * - slow
+     - 2.139 ns, 2.365 ns
+     - 0.719 ns, 0.794 ns
+   * - fast
+     - 0.836 ns, 0.924 ns
+     - 0.299 ns, 0.331 ns

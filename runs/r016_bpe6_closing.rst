@@ -10,7 +10,7 @@ Only the derivative was recorded, and the three releases were held by ``record``
     SIGNOFF PASS bpe_spare: 32 passed; not applicable: rebuilt, levels
     SIGNOFF PASS bpe6: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The final DEFs of releases 1.0, 1.1 and 1.2 and the final netlists of 1.0 and 1.2 are the same, byte for byte, as those of R012, so the flow scripts that now also draw the derivative left the releases' layouts unchanged. Release 1.0's GDS has the same length as R012's and differs in 2,322 bytes, which we take for the dates in its structure records; the GDS files were not compared shape by shape.
+The final DEFs of releases 1.0, 1.1 and 1.2 and the final netlists of 1.0 and 1.2 are the same, byte for byte, as those of R012, so the flow scripts that now also draw the derivative left the releases' layouts unchanged. Release 1.0's GDS has the same length as R012's and differs in 2,322 bytes. This run did not compare the two GDS files by record or by shape, so it does not show what those bytes are; release run R017 compared two rebuilds of each release's GDS with their dates masked (``runs/r017_bpe6_release.rst``).
 The checkout had no changed file after the run but ``runs/signoff.csv``, which took the derivative's rows, so the IR pictures no longer land in ``doc/``.
 
 The derivative's figures equal those of R015, from the same sources: setup +1.127 ns (slow) and +3.350 ns (fast) in func and mbist, +16.92 and +21.15 ns in shift, hold +0.218 and +0.042 ns, 65.1 mW for the virus, a worst static drop of 8.08 mV (0.75%), 34,984 placed cells and 52.6% utilization by sign-off's count with the spares.

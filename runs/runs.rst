@@ -161,3 +161,12 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 640,396 (derivative)
      - ``r016_bpe6_closing.rst``
+   * - R017
+     - release of the six-lane derivative from a clean checkout: releases 1.0 to 1.2 and the derivative to GDS, all four whole sign-off runs (PASS), ``--release`` on the derivative (PASS), its views and read-back, own scripts
+     - +1.127 (slow), +3.350 (fast), derivative
+     - 0
+     - +0.042 (fast), derivative
+     - 0
+     - 0 router, 0 deck
+     - 640,396 (derivative)
+     - ``r017_bpe6_release.rst``
