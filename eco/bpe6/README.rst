@@ -73,7 +73,7 @@ CI and ``make signoff`` run it.
 
 The fault runs need the testbench's models, which plant the stuck or coupled cell that BIST must find; with the kit's models they check only a clean BIST.
 The two pin checks of the testbench's models (an access next to a change of ``*_BIST_EN``, and a ``*_DLY`` pin not tied to 1) are not made with the kit's models.
-The first run was at the commit that added the target, with all twelve runs passing in 100 s; the record of each release run gives its own outcome.
+In release run R017 all twelve runs passed in 110 s, as they did at the commit that added the target.
 No run failed, so this gave no finding.
 
 Six-lane statements

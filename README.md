@@ -12,22 +12,56 @@ Both come from run R007 (release 1.0).
 Release 1.1 adds 71 cells to that layout and moves none, so it looks the same at this scale; `doc/eco_region.png` (run R009) shows the patched cells beside lane 5's BIST pin registers.
 Release 1.2 adds spare cells in free sites of 1.1's layout, and `doc/spare_clusters.png` (run R012) shows their clusters over it.
 
-## Six-lane derivative bpe6
+## Six-lane derivative bpe6, release 1.0
 
 The derivative `bpe6` is the same block at 6 lanes, which the specification accepts: release 1.2's function built with `LANES = 6`, with 12 SRAMs, four direction bins and a hit every third cycle, so a 512-hit track takes 1,600 cycles.
-Its RTL and testbench are release 1.2's with the patches of `eco/bpe6/` (`make bpe6-src`), and its layout is made by release 1.0's flow scripts with its own settings, `flow/bpe6.mk`.
-The plan (`doc/plan.rst`, Six-lane derivative) derives its size, outline, floorplan, grid, clocks and spares, and `doc/design_review.rst` holds its findings R33 to R39.
+Its RTL and testbench are release 1.2's with the patches of `eco/bpe6/` (`make bpe6-src`), and its layout is made by release 1.0's flow scripts with its own settings, `flow/bpe6.mk`, followed by release 1.2's spare-cell stage.
+The plan (`doc/plan.rst`, Six-lane derivative) derives its size, outline, floorplan, grid, clocks and spares, `doc/design_review.rst` holds its findings R33 to R39, and `doc/integration.rst` (Six-lane derivative) lists what differs from release 1.2 at the chip's boundary.
 
 ![Routed layout of the derivative by unit](doc/bpe6_layout.png)
 
-The picture and `doc/bpe6_grid.png` come from run R016 at commit a8ceb5f.
+The picture and `doc/bpe6_grid.png` come from run R016 at commit a8ceb5f, whose layout R017 rebuilt byte for byte.
 
-- The die is 1850.88 x 1542.24 um (core 1830.72 x 1519.56 um, 1.2:1), fixed from the first placement and route, and the routed design fills 51.9% of the core with 621,700 um2 of standard cells before the spares and 823,443 um2 of SRAMs (R015, R016).
-- Synthesis gives 26,754 standard cells, against the plan's first estimate of 25,000, and the routed block with spares holds 34,984 cells.
-- The six-lane testbench passes all 12 runs with 1,600 cycles a track, and the RTL showed no fault at 6 lanes. One change of the RTL patch feeds the dispatch's two copies by half (R34).
+The derivative's release 1.0 is commit 81b2c99, judged by run R017 from a clean checkout (`runs/r017_bpe6_release.rst`).
+`make signoff` gave
 
-Its state at run R016, from a clean checkout of commit a8ceb5f (`runs/r016_bpe6_closing.rst`): `SIGNOFF PASS bpe6: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with setup +1.127 ns (slow), hold +0.042 ns (fast), 65.1 mW for the virus and a worst static drop of 0.75%, and our own scripts passed.
-The derivative passes its sign-off but is not released: its outline is not yet among its locked limits, its closure and release follow, and it has no hand-off views.
+    SIGNOFF PASS bpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bpe_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS bpe_spare: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS bpe6: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with releases 1.0 to 1.2 held to their recorded figures, and `signoff run signoff/bpe6.toml --release` then gave `SIGNOFF PASS bpe6: 30 passed; not applicable: frozen, rebuilt, levels, faults`.
+Our own scripts passed on all four, and `make views-bpe6` built the derivative's hand-off and read it back against its final database.
+Slow corner is 1.08 V and 125 C, fast is 1.32 V and -40 C, with 5% OCV and extracted parasitics, and every figure below comes from R017.
+
+| Target | Specification | Result |
+|---|---|---|
+| core clock, func and mbist | 120.24 MHz (8.316 ns) | setup slack +1.127 ns slow, +3.350 ns fast |
+| scan shift clock | 25 MHz (40 ns) | setup slack +16.92 ns slow, +21.15 ns fast |
+| hold, func, mbist and shift | slow and fast | +0.218 ns slow, +0.042 ns fast |
+| hit and track inputs, west | 3.3 ns | met, port skew 0.067 ns (clk, slow) |
+| results, east | 3.0 ns | met |
+| pass-through, north in and south out | 4.2 ns each, two cycles exactly | met; two cycles in every testbench run |
+| ring pins, west | 40% of the ring period | met, port skew 0.017 ns |
+| static IR drop per rail | 2% at 1.25 x virus power | 0.74% VDD and 0.75% VSS at the virus's 65.1 mW (0.93% and 0.94% at 1.25 x) |
+| IR drop at clock-tree cells | 1.5% at 1.25 x virus power | 0.70% worst, VSS (0.87% at 1.25 x), own script |
+| clock skew, clk | 0.6 ns | 0.288 ns slow, 0.186 ns typical, 0.121 ns fast, own script |
+| outline | 1.2:1 at 52%; die area 2.82 to 2.86 mm2 (locked limits) | 1850.88 x 1542.24 um (1.2001:1, 2.854 mm2), 51.9% routed before the spares, 52.6% with them |
+| size | plan: 26,806 standard cells from the first synthesis; ceiling 50,000 | 26,754 standard cells (25,528 logic cells), 34,984 placed with spares and ties |
+| throughput | 3 x 512 + 64 = 1,600 cycles per track | 1,600 cycles |
+| DRC and LVS | clean | clean (kit deck with its extra rules in `make signoff`) |
+| scan, BIST and reset on the final netlist | flush every chain, BIST pass, a stuck cell found in each SRAM, no unknown control output | pass: 5,752 flip-flops on 8 chains, all 12 stuck cells found, own scripts |
+| testbench mutants and coverage | 85% and 70%; 90% lines and branches | 29 of 30 and 19 of 20; 98.5% lines, 97.5% branches |
+
+Closed by the derivative's release: its outline in the locked limits (R36), every bench run tried with the kit's SRAM models (`make function-bpe6-kit`, all twelve pass, and CI runs it), its hand-off views with a read-back held to the final database and a trace of every unloaded pin, its integration notes, and the crash of `make netsim-faults` on final netlists with escaped names (fixed after the release commit, in a script that sign-off does not use).
+Open at the derivative's release:
+
+- The outer lanes (0, 2, 3 and 5) sit 250 to 330 um toward the die's centre from their tables (R35). Timing has 1.1 ns to spare.
+- The static drop (0.75%) is higher than at 8 lanes, at the pass-through stages between the north taps, and the chip's own drop to the taps must stay within 1.06% at 1.25 times the power (`doc/integration.rst`).
+- The kit's SRAM models take no fault and make neither pin check of the testbench's models, so the fault runs and pin checks rest on our models.
+- The read-back compares no GDS, Liberty delay or SPEF value with the database, and no `[[rebuilt]]` entry compares the views with committed copies.
+- The spare plan's least reach margin is 0.8 um (`g_lane[4].u_lane.table_word[25]`).
+- The items of release 1.2 below (the metal-only ECO stage, R23's trunk buffers, R30 and R31) are open for the derivative too.
 
 ## Release 1.2
 
@@ -161,15 +195,17 @@ The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 and 1.2 (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for the six-lane derivative (its sources and testbench, placement, equivalence, early sign-off and floorplan check) |
+| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 and 1.2 (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for the six-lane derivative (its sources and testbench, also with the kit's SRAM models, placement, equivalence, early sign-off and floorplan check) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
-| `make signoff RUN=name` | for releases 1.0, 1.1 and 1.2 and then the six-lane derivative in turn: the layout to GDS, the whole sign-off run, the netlist simulations (for the derivative with a stuck cell in each of its 12 SRAMs), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records the derivative's figures, while the three releases are held to theirs. It first checks the Python modules that its last steps need |
+| `make signoff RUN=name` | for releases 1.0, 1.1 and 1.2 and then the six-lane derivative in turn: the layout to GDS, the whole sign-off run, the netlist simulations (for the derivative with a stuck cell in each of its 12 SRAMs), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records the derivative's figures, while the three releases are held to theirs. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
 | `make eco-src`, `eco-synth`, `eco-layout`, `eco-final` | release 1.1: the patched copies of RTL and testbench in `build/eco/src`, their synthesis, the patch placed and routed into release 1.0's final database, and the flow's final steps on it (`tools/eco.mk`) |
 | `make spare-src`, `spare-layout`, `spare-final` | release 1.2: the patched testbench in `build/spare/src`, the spare plan and its cells placed and tied in release 1.1's final database, and the flow's final steps on it (`tools/spare.mk`) |
 | `make bpe6-src`, `bpe6-synth`, `bpe6-place`, `bpe6-final`, `bpe6-spare` | the six-lane derivative: its patched copies in `build/bpe6/src`, synthesis, the flow of release 1.0 with `flow/bpe6.mk` in `build/bpe6/flow`, and its spare cells in `build/bpe6/spare` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make views` | the hand-off of the newest signed-off release, 1.2, in `build/views/1.2`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
 | `make views-1.0`, `views-1.1`, `views-1.2` | the hand-off of one release in `build/views/RELEASE` |
+| `make views-bpe6` | the six-lane derivative's hand-off in `build/views/bpe6`, as release 1.2's, with the BIST runs of a stuck cell in each of its 12 SRAMs |
+| `make function-bpe6-kit` | the derivative's bench with the kit's own SRAM models in place of the testbench's (`eco/bpe6/README.rst`) |
 
 The tools behind each step, their versions and their settings are in `tools/README.rst`.
 The build needs the machine's sign-off command (`signoff`), the synthesis, place-and-route, simulation and equivalence tools named there, OpenROAD-flow-scripts with its `ihp-sg13g2` platform, the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, KLayout, and Python 3 with pytest and matplotlib, and KLayout's Python module (`$PYTHON_EXE`) for the pictures.
