@@ -1,22 +1,7 @@
 #!/usr/bin/env python3
-"""Holds a block's hand-off views to the final database that they were written from.
+"""Holds a block's hand-off views to the facts of its final database (flow/dump_database.tcl).
 
-The facts of the database come from a dump that flow/read_views.tcl writes in a session that reads
-the final database alone: its die, its signal pins with their shapes, its instances and masters,
-its nets, the layers that its shapes occupy and, from a timing session with the flow's constraints,
-which ports reach a timing check or are reached from a clock. This script reads the LEF abstract,
-the Liberty views, the netlist and the SPEF files as text and compares each with those facts:
-
-- LEF: block size, pin names and directions, every pin shape and layer and so its side, and the
-  obstructions: one rectangle over the whole block on each occupied layer and on no other
-- Liberty: port names and directions, clock ports, and a timing arc on each port that the
-  database's timing reaches, and none on a port that it does not
-- netlist: every instance with its master (fill cells excepted), the net on each of its pins, and
-  the ports
-- SPEF: every signal net that the database has wires for or that joins a port, and no other
-
-Each finding is a line that begins with 'read:', 'note:' or 'fail:'. The exit status is 1 after a
-'fail:' line or a file that cannot be read, and 0 otherwise.
+Findings are lines that begin with 'read:', 'note:' or 'fail:', and any 'fail:' gives exit 1.
 """
 import argparse
 import collections
