@@ -14,7 +14,7 @@ include tools/netlist_sim.mk
 .PHONY: check test-model function function-eco early check-floorplan signoff python-modules ir-clock ir-maps skew clean views
 
 # CI
-check: test-model function function-eco function-spare place equiv early check-floorplan \
+check: test-model function function-eco function-spare function-metal place equiv early check-floorplan \
 	function-bpe6 function-bpe6-kit bpe6-place bpe6-equiv bpe6-early bpe6-check-floorplan
 
 test-model:
@@ -37,16 +37,16 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk --cell-growth 1.07
 
 # SIGN-OFF
-# Release 1.0, its ECO release 1.1, release 1.2 with spare cells and the six-lane derivative are
-# each built, run whole and checked by the project's own scripts. SIGNOFF_FLAGS can add --record,
-# which only the derivative takes: the released configurations are never recorded again, so their
-# record check holds them to the committed figures. The Python modules of the last steps are
-# checked first.
+# Release 1.0, its ECO release 1.1, release 1.2 with spare cells, the metal-only release 1.3 and the
+# six-lane derivative are each built, run whole and checked by the project's own scripts.
+# SIGNOFF_FLAGS can add --record, which only release 1.3 takes: the released configurations are
+# never recorded again, so their record check holds them to the committed figures. The Python
+# modules of the last steps are checked first.
 SIGNOFF_FLAGS ?=
 RELEASED_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
 ECO_CONFIG := signoff/bpe_eco.toml
 
-signoff: python-modules final eco-final spare-final spare-src bpe6-spare bpe6-src
+signoff: python-modules final eco-final spare-final spare-src metal-final metal-src bpe6-spare bpe6-src
 	signoff run $(SIGNOFF_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
 	python3 scripts/check_floorplan.py --def build/flow/bpe_final.def --config flow/config.mk
@@ -61,7 +61,13 @@ signoff: python-modules final eco-final spare-final spare-src bpe6-spare bpe6-sr
 	python3 scripts/check_floorplan.py --def $(SPARE_FLOW)/bpe_spare.def --config flow/config.mk \
 		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --r23-patch $(ECO_FLOW)/patch.txt
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_spare IR_PICTURES=$(SIGNOFF_OUT)/bpe_spare
-	signoff run $(BPE6_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe6
+	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_metal
+	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(METAL_FLOW)/bpe_metal.v NETSIM_DIR=$(METAL_DIR)/netsim \
+		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)"
+	python3 scripts/check_floorplan.py --def $(METAL_FLOW)/bpe_metal.def --config flow/config.mk \
+		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --used $(METAL_FLOW)/used.txt
+	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_metal IR_PICTURES=$(SIGNOFF_OUT)/bpe_metal
+	signoff run $(BPE6_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe6
 	$(MAKE) function-bpe6-kit
 	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(BPE6_SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(BPE6_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)" NETSIM_LANES=6
@@ -93,12 +99,12 @@ skew:
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/signoff build/eco build/spare build/views
+	rm -rf build/synth build/flow build/equiv build/signoff build/eco build/spare build/metal build/bpe6 build/views
 
 # HAND-OFF
-# make views writes the views of the newest signed-off release, and views-1.0, views-1.1 and
-# views-1.2 those of each release, in build/views/RELEASE.
-HANDOFF_RELEASE ?= 1.2
+# make views writes the views of the newest signed-off release, and views-1.0 to views-1.3 those of
+# each release, in build/views/RELEASE.
+HANDOFF_RELEASE ?= 1.3
 
 views: views-$(HANDOFF_RELEASE)
 
@@ -158,6 +164,30 @@ function-spare: spare-src
 	signoff run $(SPARE_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_spare
 
 include tools/spare.mk
+
+# RELEASE 1.3
+# A metal-only fix on release 1.2's routed database. The RTL is release 1.1's with the patch in
+# eco/metal/, and the testbench is 1.2's with the testbench patch there, in build/metal/src.
+METAL_DIR := build/metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_PATCHES := $(SPARE_PATCHES) $(sort $(wildcard eco/metal/*.patch))
+METAL_SRC_STAMP = $(shell python3 scripts/stamp.py $(METAL_DIR)/src.sum $(METAL_PATCHES) design.json rtl/files.f \
+	$(RELEASED_RTL) $(wildcard tb/*.sv tb/models/*.sv))
+METAL_CONFIG := signoff/bpe_metal.toml
+
+.PHONY: metal-src metal-synth function-metal
+metal-src: $(METAL_SRC)/design.json
+
+$(METAL_SRC)/design.json: $(METAL_SRC_STAMP)
+	$(call patched_copy,$(METAL_SRC),$(METAL_PATCHES))
+
+metal-synth: metal-src
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(METAL_DIR)/synth SYNTH_SOURCES=$(METAL_SRC)/rtl/files.f
+
+function-metal: metal-src
+	signoff run $(METAL_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_metal
+
+include tools/metal.mk
 
 # SIX-LANE DERIVATIVE bpe6
 # Release 1.2's function built with LANES = 6, with its own outline and layout. Its RTL, testbench

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import copy
 import os
 import re
 import sys
@@ -196,6 +197,7 @@ class Check:
     def __init__(self):
         self.misses = []
         self.passes = []
+        self.notes = []
 
     def expect(self, condition, passed, missed):
         (self.passes if condition else self.misses).append(passed if condition else missed)
@@ -515,7 +517,7 @@ def spare_clusters(design, prefix):
     return clusters, strays
 
 
-def check_spare_cells(check, design, masters, settings, clusters, strays):
+def check_spare_cells(check, design, masters, settings, clusters, strays, depleted=()):
     prefix = settings["SPARE_PREFIX"]
     mix = read_mix(settings)
     spares = [name for cluster in clusters.values() for name in cluster["spares"]]
@@ -538,6 +540,9 @@ def check_spare_cells(check, design, masters, settings, clusters, strays):
         counts = collections.Counter(design["components"][name][0] for name in cells["spares"])
         short = {master: count - counts[master] for master, count in mix.items() if counts[master] < count}
         mixes = min(counts[master] // count for master, count in mix.items())
+        if short and cluster in depleted:
+            check.notes.append(f"{cluster}: {mixes} full mixes left, since a fix used {depleted[cluster]}")
+            continue
         check.expect(not short, f"{cluster}: {mixes} full mix{'es' if mixes > 1 else ''}",
                      f"{cluster} lacks {', '.join(f'{count} {master}' for master, count in sorted(short.items()))} "
                      f"for a full mix")
@@ -603,9 +608,16 @@ def read_reach(path):
     return reach
 
 
-def check_spare_reach(check, design, masters, settings, clusters, reach):
+def check_spare_reach(check, design, masters, settings, clusters, reach, before=None):
     prefix = settings["SPARE_PREFIX"]
     mix = read_mix(settings)
+    if before is not None:
+        # Registers that had their cover before a fix took spares lose it to the fix alone.
+        lost = Check()
+        check_spare_reach(lost, design, masters, settings, before, reach)
+        if lost.misses:
+            check.misses.append(f"before the fix: {lost.misses[0]}")
+            return
 
     # Cluster boxes
     placed = []
@@ -644,12 +656,50 @@ def check_spare_reach(check, design, masters, settings, clusters, reach):
             best = min(best, mix_reach(point, placed[index][1], mix))
         if best > limit:
             beyond.append(f"{name} at {best:.1f} um of {limit:g}")
+            continue
         farthest = max(farthest, best)
         if limit - best < least:
             least, least_name = limit - best, f"{name}, {best:.1f} um of {limit:g}"
+    if beyond and before is not None:
+        check.notes.append(f"{len(beyond)} registers lost their full spare mix within reach to the fix, such as "
+                           f"{', '.join(beyond[:3])}; of the others the least margin is {least:.1f} um")
+        return
     check.expect(not beyond, f"every register within its reach of a full spare mix, the least margin "
                              f"{least:.1f} um ({least_name}), the farthest {farthest:.1f} um",
                  f"{len(beyond)} registers have no full spare mix within their reach, such as {', '.join(beyond[:3])}")
+
+
+def read_used(path):
+    with open(path) as lines:
+        return [line.split()[0] for line in lines if line.strip()]
+
+
+def check_used_spares(check, design, masters, settings, clusters, used):
+    """Spares that a fix rewired: each is taken out of its cluster and must carry the fix's nets."""
+    net_of = {term: net for net, terms in design["nets"].items() for term in terms}
+    tie_cell = settings["SPARE_TIE_CELL"]
+    depleted = {}
+    for name in used:
+        cluster = next((key for key, cells in clusters.items() if name in cells["spares"]), None)
+        if not check.expect(cluster, f"{name} is a spare", f"{name} is named as used but is no spare of the DEF"):
+            continue
+        clusters[cluster]["spares"].remove(name)
+        master = design["components"][name][0]
+        depleted[cluster] = ", ".join(filter(None, [depleted.get(cluster), master]))
+        idle = []
+        for pin, figures in sorted(masters[master]["pins"].items()):
+            net = net_of.get((name, pin))
+            if not figures["signal"]:
+                continue
+            drivers = [component for component, _ in design["nets"].get(net, ())
+                       if design["components"].get(component, ("",))[0] == tie_cell]
+            if figures["direction"] == "INPUT" and (net is None or drivers):
+                idle.append(f"{pin} tied")
+            elif figures["direction"] != "INPUT" and (net is None or len(design["nets"][net]) < 2):
+                idle.append(f"{pin} open")
+        check.expect(not idle, f"used spare {name} ({master}) wired into the fix",
+                     f"used spare {name} is not wired into the fix: {', '.join(idle)}")
+    return depleted
 
 
 def read_patch(path):
@@ -759,14 +809,17 @@ def main():
     parser.add_argument("--spares", help="spare-cell settings; checks the spares and their reach")
     parser.add_argument("--reach", help="reach of each register from the spare plan; needed with --spares")
     parser.add_argument("--r23-patch", help="release 1.1's patch; checks that the spares could make it again")
+    parser.add_argument("--used", help="spares that a fix rewired, one a line; counted apart from the unused ones")
     parser.add_argument("-v", "--verbose", action="store_true", help="print what passed too")
     args = parser.parse_args()
     if args.r23_patch and not args.spares:
         parser.error("--r23-patch needs --spares")
     if args.spares and not args.reach:
         parser.error("--spares needs --reach")
+    if args.used and not args.spares:
+        parser.error("--used needs --spares")
 
-    for path in [args.def_file, args.config] + args.lef + [path for path in (args.spares, args.reach, args.r23_patch) if path]:
+    for path in [args.def_file, args.config] + args.lef + [path for path in (args.spares, args.reach, args.r23_patch, args.used) if path]:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: FAIL, cannot read {path}")
     masters, sites = read_lefs(args.lef)
@@ -787,15 +840,23 @@ def main():
         spare_settings = read_settings(args.spares)
         check_scan(check, design, masters, settings, spare_settings["SPARE_PREFIX"])
         clusters, strays = spare_clusters(design, spare_settings["SPARE_PREFIX"])
-        check_spare_cells(check, design, masters, spare_settings, clusters, strays)
+        before, depleted = None, {}
+        if args.used:
+            used = read_used(args.used)
+            before = copy.deepcopy(clusters)
+            check.expect(used, f"{len(used)} used spares in {args.used}", f"{args.used} names no spare")
+            depleted = check_used_spares(check, design, masters, spare_settings, clusters, used)
+        check_spare_cells(check, design, masters, spare_settings, clusters, strays, depleted)
         reach = read_reach(args.reach)
-        check_spare_reach(check, design, masters, spare_settings, clusters, reach)
+        check_spare_reach(check, design, masters, spare_settings, clusters, reach, before)
         if args.r23_patch:
             check_r23_cover(check, design, masters, spare_settings, clusters, args.r23_patch, reach)
 
     if args.verbose:
         for line in check.passes:
             print(f"pass: {line}")
+    for line in check.notes:
+        print(f"note: {line}")
     for line in check.misses:
         print(f"miss: {line}")
     print(f"check_floorplan: {len(check.passes)} passed, {len(check.misses)} failed")

@@ -149,3 +149,20 @@ def test_six_lane_floorplan_fails_on_its_own_targets(tmp_path):
     for text in expected:
         assert any(text in line for line in misses), f"no miss names '{text}':\n{result.stdout}"
     assert not any("centre of the north edge" in line for line in misses), result.stdout
+
+
+def test_used_spare_still_tied_fails():
+    used = CASES / "used_tied.txt"
+    result = run_check("--def", CASES / "spare_good.def", "--config", CASES / "bad_config.mk", "--spares", CASES / "spare.mk",
+                       "--reach", CASES / "reach.txt", "--used", used)
+    assert result.returncode == 1
+    misses = lines_of(result, "miss: ")
+    assert any(line.startswith("used spare spare_c00_") and "is not wired into the fix" in line for line in misses), result.stdout
+    assert "1 loads of the tie nets are no spare inputs" in " ".join(misses), result.stdout
+
+
+def test_used_file_naming_no_spare_fails():
+    result = run_check("--def", CASES / "spare_good.def", "--config", CASES / "bad_config.mk", "--spares", CASES / "spare.mk",
+                       "--reach", CASES / "reach.txt", "--used", CASES / "used_unknown.txt")
+    assert result.returncode == 1
+    assert any("is named as used but is no spare of the DEF" in line for line in lines_of(result, "miss: ")), result.stdout
