@@ -46,27 +46,39 @@ SIGNOFF_FLAGS ?=
 RELEASED_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
 ECO_CONFIG := signoff/bpe_eco.toml
 
-signoff: python-modules final eco-final spare-final spare-src metal-final metal-src bpe6-spare bpe6-src
+# Each level is a target of its own, so that make -j3 signoff runs three of them side by side.
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-bpe6
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-bpe6
+
+signoff-1.0: python-modules final
 	signoff run $(SIGNOFF_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe
 	$(MAKE) netsim NETSIM_NETLIST=build/flow/bpe_final.v
 	python3 scripts/check_floorplan.py --def build/flow/bpe_final.def --config flow/config.mk
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe
+
+signoff-1.1: python-modules eco-final
 	signoff run $(ECO_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe_eco
 	$(MAKE) netsim NETSIM_NETLIST=$(ECO_DIR)/flow/bpe_eco.v NETSIM_DIR=$(ECO_DIR)/netsim
 	python3 scripts/check_floorplan.py --def $(ECO_DIR)/flow/bpe_eco.def --config flow/config.mk
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_eco IR_PICTURES=$(SIGNOFF_OUT)/bpe_eco
+
+signoff-1.2: python-modules spare-final spare-src
 	signoff run $(SPARE_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe_spare
 	$(MAKE) netsim NETSIM_NETLIST=$(SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(SPARE_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)"
 	python3 scripts/check_floorplan.py --def $(SPARE_FLOW)/bpe_spare.def --config flow/config.mk \
 		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --r23-patch $(ECO_FLOW)/patch.txt
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_spare IR_PICTURES=$(SIGNOFF_OUT)/bpe_spare
+
+signoff-1.3: python-modules metal-final metal-src
 	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_metal
 	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(METAL_FLOW)/bpe_metal.v NETSIM_DIR=$(METAL_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)"
 	python3 scripts/check_floorplan.py --def $(METAL_FLOW)/bpe_metal.def --config flow/config.mk \
 		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --used $(METAL_FLOW)/used.txt
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_metal IR_PICTURES=$(SIGNOFF_OUT)/bpe_metal
+
+signoff-bpe6: python-modules bpe6-spare bpe6-src
 	signoff run $(BPE6_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe6
 	$(MAKE) function-bpe6-kit
 	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(BPE6_SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(BPE6_DIR)/netsim \

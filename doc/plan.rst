@@ -383,7 +383,103 @@ Timing may only be repaired by rewiring spares, spare buffers as repeaters inclu
 
 Its sign-off configuration keeps the limits and has a ``[frozen]`` table that starts at release 1.2's final database and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``.
 ``except`` then lists the spares and tie cells that the fix rewired, and a clocked spare flip-flop as the clock tree's one new sink, with the reason that their connections change while their base layers stay as they are.
-That stage is written when a fix needs it, and does not exist yet.
+Release 1.3 is the first fix made so (Release 1.3).
+
+Release 1.3
+-----------
+
+Release 1.3 fixes the ring's forwarding after a ring reset (R40) as a metal-only change of release 1.2's routed database.
+Its RTL is release 1.1's with one changed line in the ring end: ``ring_out_valid`` takes ``ring_in_valid && (framing || !previous_valid)``, so a byte leaves only inside a frame that the chip reads from its first byte.
+
+Cone
+~~~~
+
+The patched RTL is synthesized, and the two netlists are compared as for release 1.1.
+Exactly one register changes, ``u_ring.ring_out_valid``.
+Its new next state needs no gate, because the released netlist already computes it.
+``framing`` is cleared without ``ring_in_valid``, set on a frame's first byte and held otherwise, so its next state is ``ring_in_valid && (!previous_valid || framing)``, the fixed function, and both registers take the ring domain's reset.
+The patch therefore moves the D pin of ``ring_out_valid`` from ``ring_in_valid``'s buffered net to the net at ``framing``'s D pin (``_24344_``, driven by the ``nand2`` ``_49518_``).
+Sign-off's equivalence check proves the rewired netlist equal to the patched RTL's synthesis.
+
+Leg and spares
+~~~~~~~~~~~~~~
+
+``ring_out_valid`` sits by its port on the west edge and ``framing`` in the ring logic near the middle of the die, 912 um apart.
+A leg beyond the reach cap of 300 um needs a spare buffer (Spare cells, Reach), so ``scripts/metal_plan.py`` splits the leg with spare buffers.
+From the driver it takes, within 300 um of each point, the unused spare buffer nearest to the load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 24 38
+
+   * - Spare
+     - Cell
+     - Centre (um)
+     - Leg it drives
+   * - ``spare_c05_049``
+     - ``sg13g2_buf_2``
+     - 561.84, 893.97
+     - 235.4 um to ``spare_c09_006``
+   * - ``spare_c09_006``
+     - ``sg13g2_buf_4``
+     - 330.24, 897.75
+     - 197.8 um to ``spare_c38_016``
+   * - ``spare_c38_016``
+     - ``sg13g2_buf_2``
+     - 234.48, 999.81
+     - 221.5 um to ``ring_out_valid``
+
+The first leg, from ``_49518_`` to ``spare_c05_049``, is 295.1 um.
+No spare gate and no spare flip-flop is used, so R30 and R31 stay open for the first fix that takes a flip-flop.
+Each used buffer's input leaves its tie net, and its tie cell keeps its other loads.
+
+Rewiring
+~~~~~~~~
+
+``flow/metal_eco.tcl`` applies the plan to a copy of release 1.2's final database.
+It creates the three new nets, moves the pins, removes the wires of the eight touched nets and routes them again incrementally, then confirms that every cell, fill included, has its place, orientation and master.
+The touched nets are the two D nets of ``ring_out_valid``, the three new nets and the three tie nets.
+The router moved no other net.
+The final report and GDS merge then run on the copy as the flow's own variant, ``metal``.
+
+Metal1 keeps every wire.
+The three buffer outputs were open, so their nets need new Via1 cuts on the output pins, and ``ring_in_valid``'s buffered net takes one new cut on its reroute.
+The layer check counts the Metal1 enclosures of those four cuts, so the sign-off configuration lists the four nets under ``except``.
+
+Timing
+~~~~~~
+
+The touched paths lie in the ``ring_clk`` domain, whose period is 100 ns, so every leg has tens of ns to spare.
+From the flow's extracted timing (run R018, func constraints):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Endpoint
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+     - Release 1.2 hold, fast (ns)
+   * - ``u_ring.ring_out_valid`` D
+     - 56.976
+     - 1.697
+     - 0.614
+     - 0.161
+   * - ``u_ring.framing`` D
+     - 57.609
+     - 1.166
+     - 0.410
+     - 0.301
+
+The new loads raise the capacitance on ``_49518_`` to 0.049 pF at the slow corner, with a slew of 0.334 ns, well inside the cell library's limits.
+
+Spare cover after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check counts the three used spares apart.
+Cluster ``c38`` then has no full mix left, and one register (``g_lane[0].u_lane.u_multiply.scaled[23]``) has its nearest full mix at 241.8 um, beyond its reach of 225.9 um.
+Every other register keeps a full mix within its reach.
 
 Six-lane derivative
 -------------------
