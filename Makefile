@@ -200,6 +200,7 @@ function-metal: metal-src
 	signoff run $(METAL_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_metal
 
 include tools/metal.mk
+include tools/rtl_probe.mk
 
 # SIX-LANE DERIVATIVE bpe6
 # Release 1.2's function built with LANES = 6, with its own outline and layout. Its RTL, testbench
