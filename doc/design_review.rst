@@ -3,7 +3,7 @@ Penang-BPE design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
-R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it, R33 from the first testbench runs of the six-lane derivative, and R34 to R39 from a review of the derivative's plan, in which its floorplan, grid, three-cycle pipeline and throughput were worked against its first routed trial.
+R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it, R33 from the first testbench runs of the six-lane derivative, R34 to R39 from a review of the derivative's plan, in which its floorplan, grid, three-cycle pipeline and throughput were worked against its first routed trial, and R40 to R44 from the preparation of release 1.3, a metal-only ECO through release 1.2's spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -209,4 +209,28 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - low
      - R015 has its record, and each area names its source.
      - runs R013 to R015
-
+   * - R40
+     - A ring reset released inside a frame left the chip forwarding the bytes that it ignored. ``ring_out_valid`` took ``ring_in_valid`` whether or not the chip framed the byte, and ``previous_valid`` has no reset, so the running frame and every frame behind it without a gap passed unframed and unchanged. With chip A feeding chip B, the frames ``04 10 01 23 00 1F FF 45`` and ``02 30 00 00 00 00 00 00`` entering A back to back, and A's release putting ``E3`` at byte 4 of the first, A drove ``00 1F FF 45 02 30 00 00 00 00 00 00`` valid and undecremented. B read ``00 1F FF 45 02 30 00 00`` as its own TABLE_WRITE of word 0x145 with mask FF and data 0x02300000 into all eight lanes, and both real frames were lost.
+     - high
+     - Release 1.3 forwards a byte only inside a frame that the chip reads from its first byte, so ``ring_out_valid`` stays low up to the next gap (``eco/metal/rtl.patch``), and the specification says so under Ring reset. Releases 1.0 to 1.2 and ``bpe6`` keep the fault, and the integration notes give it as an erratum with the rule for releasing a ring reset.
+     - bench ``test=ring`` of release 1.3: ``ring_rst_n`` released inside a frame at every byte position from 1 to 7, with frames behind it with and without a gap, ``ring_out`` checked byte by byte, and a following chip that must execute nothing
+   * - R41
+     - BIST entry drops a track that has closed but whose drain has not started, and no result comes back for it. The first flush cycle clears the pending drain (``drain_pending_next`` in the ingress), and the controller starts a drain only in normal mode. At eight lanes this happens when ``mbist_en`` is sampled high at any edge from ``a`` to ``a + 4`` after a closing word with a hit accepted at edge ``a`` (to ``a + 5`` at 6 and 7 lanes, where the word's last slot is at ``a + 5``), and at any time while the drain waits for a result FIFO entry with ``res_ready`` held low, such as with four results queued and a fifth track closed. After a close-only word the window ends sooner, at the edge before the drain's first operation. The specification named only open tracks and the waiting record.
+     - medium
+     - No change to the RTL of any release. The specification drops such a track as it drops an open one and gives the edges. Every result carries ``tag`` and ``gen``, so a receiver can tell which tracks came back, and a BIST entry that waited for the drain would wait on ``res_ready``. The integration notes say how a system keeps every result.
+     - bench ``test=mbist`` of release 1.3: BIST requested at every edge from ``a`` to ``a + 5`` after a closing word, with and without back-pressure
+   * - R42
+     - A core reset in the acknowledge state, after the ring side's synchronizer has taken the acknowledge, lets the held request run again and rewrite ``rsp_data`` while the ring side may be latching it. The core leaves reset after ``E2``, sees the request at ``E4``, starts the command at ``E5`` and writes ``rsp_data`` at ``E7``, 6 to 7 ``clk`` periods (50 to 58 ns) after ``rst_n`` is asserted with the shortest pulse and later with longer ones. The ring side latches ``rsp_data`` into ``read_back`` one ring period after its synchronized acknowledge rises, which is up to 200 ns after the assertion, and drops the request only then. A STATUS_READ (whose answer gains the sweep bit and loses the discard count and open slots) or a read refused in BIST (answer 0) thus changes several bits at an edge that can fall in ``read_back``'s setup and hold window, so the read-back can be a mix of the two answers. A TABLE_READ reads the same word again and changes nothing. A simulation without delays shows only one of the two answers.
+     - medium
+     - Open in every release, release 1.3 included. The candidate fix below needs three new registers and a new enable for the 32 bits of ``rsp_data``. The spares hold one flip-flop a mix, but release 1.3's stage does not yet clock, reset and stitch a spare flip-flop (R30, R31), so the fix is left to a later release. The candidate fix keeps an ``answered`` flag without reset in the core end of the handshake, set when the command completes with its request high and cleared once the request is seen low after the reset, and writes ``rsp_data`` only while the flag is clear. A command run again after the reset then leaves the held answer alone, while a command cut before its answer still writes it. Blocking the rerun instead deadlocks when the ring side never saw the acknowledge, and a wait counter after the reset changes the refusal timing that ``mbist_reset`` checks. The integration notes give the erratum and the rule that avoids it.
+     - ``make answer-capture``, which binds ``tests/rtl/answer_capture.sv`` into the ring end and reruns ``core_reset`` with 60 short core resets around a status read's acknowledge. It fails on release 1.3 with 21 of 64 latched answers changed inside the window, as close as 0.55 ns before the latching edge, and ``make answer-capture-candidate`` passes with the candidate fix. The bench itself accepts either answer, since it cannot see ``rsp_data``.
+   * - R43
+     - The specification said that a table command waits at most three cycles at the dispatch. Behind a full stream of hits at eight lanes, the hits accepted two edges before and at the edge at which the command becomes pending hold the next four dispatch edges, because the ingress learns of the command too late to hold back the second of them. The hit after them is held back, and the command takes the fifth edge, so it waits four cycles. At 6 and 7 lanes, where a hit takes three slots, the hits hold five edges and the command waits five cycles. A directed simulation of the RTL with 120 table writes behind a full stream gave waits of 3 and 4 cycles at eight lanes and of 3 to 5 at six.
+     - low
+     - The specification gives four cycles, and five at 6 and 7 lanes. The RTL is unchanged.
+     - bench ``test=ring`` of release 1.3: ten table writes into a full stream of hits, each wait measured and held to four cycles (it came out as 3 or 4). The six-lane bound rests on the RTL analysis and a directed simulation, and the derivative's bench does not check it.
+   * - R44
+     - The integration notes gave the chip its share of the static drop from the 2% rail limit alone. The 1.5% limit at clock-tree cells leaves it less. At 1.25 times the virus's power the derivative's pass-through clock gate drops 9.4 mV (7.51 mV in run R017) of the 16.2 mV allowed there, so the chip's own drop to the VSS taps must stay within 6.8 mV, not the 11.5 mV given. For release 1.2 the notes gave only the block's own share of 7.0 mV.
+     - medium
+     - The integration notes (Supply) give the chip's share on each rail as the lesser of the two limits for releases 1.0, 1.1 and 1.2 and the derivative, each with the run that its figures come from. Release 1.3's share follows from its own sign-off run.
+     - sign-off ``ir`` and the drop at clock-tree cells of runs R007, R012 and R017

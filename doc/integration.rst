@@ -287,6 +287,45 @@ The chip's TopMetal2 rails must drop onto every tap.
 The block uses no TopMetal2, and TopMetal1 carries no signal.
 Static drop inside the block is judged from the taps, so the chip's own drop down to the taps adds to it and must be budgeted at the chip level.
 
+The requirement allows a drop of 2% of 1.08 V on each rail (21.6 mV) anywhere in the block and 1.5% (16.2 mV) at clock-tree cells, both at 1.25 times the virus's power.
+The chip's drop to the taps counts against both limits.
+On each rail the chip's share is therefore the lesser of 21.6 mV less 1.25 times the block's worst drop and 16.2 mV less 1.25 times the block's worst drop at a clock-tree cell.
+The clock-tree limit is the lesser one except on the derivative's VDD rail.
+The shares below are rounded down to 0.1 mV and hold with the block drawing 1.25 times its virus's current from each rail (about 108 mA at eight lanes and 75 mA for the derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Run
+     - Worst static drop, VDD / VSS
+     - Worst drop at a clock-tree cell, VDD / VSS
+     - Chip's share at 1.25 times the power, VDD / VSS
+   * - 1.0
+     - R007
+     - 5.31 / 5.61 mV
+     - 5.31 / 5.61 mV
+     - 9.5 / 9.1 mV (0.88% / 0.84%)
+   * - 1.1
+     - R012
+     - 5.61 mV on the worse rail
+     - 5.31 / 5.61 mV
+     - 9.5 / 9.1 mV (0.88% / 0.84%)
+   * - 1.2
+     - R012
+     - 5.61 mV on the worse rail
+     - 5.31 / 5.61 mV
+     - 9.5 / 9.1 mV (0.88% / 0.84%)
+   * - ``bpe6``
+     - R017
+     - 8.02 / 8.08 mV
+     - 2.82 / 7.51 mV
+     - 11.5 / 6.8 mV (1.06% / 0.63%)
+
+At eight lanes the worst clock-tree cells are the pass-through's first clock gate (``u_passthrough.u_first_gate.u_cell``) on VDD and ``clkbuf_leaf_5__00528_`` on VSS.
+In the derivative that clock gate is the worst on both rails, and on VSS it leaves the chip the least of any release.
+Release 1.3 will get its row from its own sign-off run.
+
 Clocks and resets
 -----------------
 
@@ -480,9 +519,7 @@ The taps keep release 1.2's fractions of the edges on the smaller die, 30 um wid
 No tap carries more than 26% of its rail's current.
 The worst static drop inside the block is 8.02 mV on VDD and 8.08 mV on VSS at the virus's power (0.74% and 0.75% of 1.08 V), at the pass-through stages in channel P.
 At clock-tree cells the worst is 7.51 mV (0.70%) on VSS, at the pass-through's first clock gate, against the 1.5% that the requirement allows there at 1.25 times the power.
-The requirement allows 2% per rail at 1.25 times the virus's power, shared between the block and the chip, since their drops add.
-At 1.25 times the power the block's drop scales to 10.1 mV (0.94%), so the chip's own drop down to the taps must stay within 11.5 mV (1.06%) at 1.25 times the block's virus power, or 9.2 mV at the virus's power.
-For the block of release 1.2 the same share is 7.0 mV (0.65%) of the 21.6 mV.
+This clock gate sets the chip's share of the drop on VSS, which is given under Supply with those of the other releases.
 
 Hand-off constraints at six lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,3 +538,40 @@ The port budgets are those of release 1.2, and the hand-off constraints add the 
    * - fast
      - 0.836 ns, 0.924 ns
      - 0.299 ns, 0.331 ns
+
+Errata
+------
+
+Ring reset inside a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0, 1.1 and 1.2 and the derivative ``bpe6`` forward the bytes that a chip ignores after its ring reset.
+When ``ring_rst_n`` of one chip is released while a frame passes it, the chip ignores the rest of that frame and every frame behind it without a gap, as the interface specification (Ring reset) states, but passes them on unchanged.
+Its reset has left a gap on ``ring_out_valid``, so the next chip reads the first forwarded byte as a hop count and may execute what follows.
+
+As an example, chip A feeds chip B, and the frames ``04 10 01 23 00 1F FF 45`` and ``02 30 00 00 00 00 00 00`` enter A back to back.
+A's ring reset is released so that ``E3`` falls on byte 4 of the first frame.
+A then drives ``00 1F FF 45 02 30 00 00 00 00 00 00``, and B executes ``00 1F FF 45 02 30 00 00`` as its own TABLE_WRITE of word 0x145 with data 0x02300000 into all eight lanes.
+Both real frames are lost.
+
+With these releases a chip's ``ring_rst_n`` must be released only while no frame passes it.
+``ring_in_valid`` at that chip must be low at the second and the third rising edge of ``ring_clk`` after the release, since ``E2`` falls on one of them.
+A frame that arrives after that is read and forwarded normally.
+Release 1.3 holds ``ring_out_valid`` low for the ignored bytes and needs no such rule.
+
+Read-back across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every release, release 1.3 and the derivative included, a core reset that meets a ring command's acknowledge can corrupt the answer that the frame carries back.
+The core runs the held command again after the reset and rewrites its held answer while the ring side may be latching it, so the read-back bytes of a STATUS_READ, or of a read refused in BIST, can mix the bits of two answers.
+A TABLE_READ returns the same word both times and is not affected.
+
+The chip must not assert a chip's ``rst_n`` while a ring read addressed to it is in flight, or it must treat the answer of such a read as void and read again after the reset.
+A read is in flight from the frame that carries it to the frame that returns its answer (The ring, in the interface specification).
+
+BIST requested behind a closing word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every release and in the derivative, a track that has closed but whose drain has not started is dropped without a result when BIST is requested, as the interface specification (Memory BIST) gives it.
+This is the specified behaviour and will stay.
+A system that needs the result of every closed track must stop offering hits and raise ``mbist_en`` only after ``hit_ready`` has been seen high after the last closing word, because ``hit_ready`` stays low from a closing word until its drain has started.

@@ -441,6 +441,7 @@ The block is one chip in a daisy chain of 18.
 Bytes arrive on ``ring_in_data`` with ``ring_in_valid`` and leave one ``ring_clk`` cycle later on ``ring_out_data`` with ``ring_out_valid``.
 A frame is eight bytes with ``ring_in_valid`` high in eight consecutive cycles, and a ninth consecutive byte starts the next frame.
 A gap ends a frame.
+From release 1.3 on, bytes that the chip ignores after a ring reset are not forwarded, and ``ring_out_valid`` stays low for them up to the next gap (see Ring reset).
 A frame cut short by a gap is forwarded as far as it came, with its hop count decremented and, if it is addressed here, with status and read-back in the bytes that it carried, and its command is ignored.
 
 .. list-table:: Frame
@@ -535,7 +536,9 @@ A frame passes the chip long before the core can answer, so a read's answer is c
 The BIST result is seen only on ``mbist_done`` and ``mbist_fail``, because a STATUS_READ during BIST is refused.
 
 A table write takes the table port for one cycle.
-Once it reaches the dispatch it takes the next cycle without a hypothesis (a drain, clear or idle cycle), and the ingress holds back one hit if needed, so it waits there at most three cycles.
+It is pending at the dispatch from the edge after the core starts the command, and takes the first dispatch cycle without a hypothesis (a drain, clear or idle cycle).
+Hits accepted before the command was seen can hold the next four dispatch cycles (five at 6 and 7 lanes), and the ingress then holds back one hit so that the cycle after them is free.
+A table command therefore waits at most four cycles at the dispatch, or five at 6 and 7 lanes, which happens behind a full stream of hits.
 A table read is dispatched alike, and its word is latched at the table word register.
 Hits accepted after the core acknowledges a write use the new word, and hits whose hypotheses were already dispatched use the old one.
 For a hit accepted while the write is in progress the order is free.
@@ -563,6 +566,9 @@ Core reset (``rst_n`` alone)
   ``pt_in`` sampled at ``E3`` is the first word carried after the reset.
 - A ring command whose request is held across the reset is executed once after ``E2``, during the sweep.
   The core's held answer register has no reset.
+- If the ring side had already seen the command's acknowledge, the command still runs again and rewrites the held answer 50 to 58 ns after the reset is asserted, while the ring side may be latching that answer.
+  A STATUS_READ, or a read refused in BIST, can then return a mix of two answers in its frame's read-back bytes.
+  This is an erratum of every release (see Errata in the integration notes).
 - The ring side is not affected.
 
 Ring reset (``ring_rst_n`` alone)
@@ -570,6 +576,11 @@ Ring reset (``ring_rst_n`` alone)
 
 - ``ring_out_valid`` is low, ring input is ignored, the command FIFO is emptied and the flags and the read-back register are cleared.
   The first frame read after the reset starts at ``E3`` or later, and a frame already running at ``E3`` is ignored up to its next gap.
+- From release 1.3 on, the ignored bytes are not forwarded.
+  ``ring_out_valid`` stays low from the reset until the first byte after that gap, so the rest of the running frame and every frame behind it without a gap do not reach the next chip.
+- Releases 1.0 to 1.2 and the derivative ``bpe6`` forward the ignored bytes unchanged.
+  Their reset leaves a gap on ``ring_out_valid``, so the next chip takes the first forwarded byte as the hop count of a new frame and can execute the rest as a command of its own.
+  This is an erratum of those releases (see Errata in the integration notes).
 - The request and acknowledge levels are 0 in reset, so no reset creates a request.
   The held command register has no reset and changes only while the handshake is idle.
   A command whose request was already seen by the core completes with the held data.
@@ -583,6 +594,11 @@ BIST follows the level of ``mbist_en``, sampled on ``clk``.
 
 - When ``mbist_en`` is 1, ``hit_ready`` and ``trk_ready`` fall, operations in the lane pipelines finish, drains in progress finish and their results stay in the result FIFO.
   Open tracks and a record in the one-entry register are dropped without results.
+- A track that has closed but whose drain has not started is dropped without a result too, because drains start only in normal operation.
+  It is dropped when ``mbist_en`` is sampled high at any edge from the one that accepts its closing word (``a``) to the one before its drain's first operation is dispatched.
+  With a result FIFO entry free and a hit in the closing word, these are the edges ``a`` to ``a + 4`` (``a + 5`` at 6 and 7 lanes), and from ``a + 5`` (``a + 6``) on the drain has started and its result is kept.
+  A track whose drain waits for a FIFO entry with ``res_ready`` held low is dropped whenever BIST is requested.
+  A receiver can tell from the ``tag`` and ``gen`` of the results which tracks came back.
 - Every SRAM then stays idle (``*_MEN`` and ``*_BIST_MEN`` low) for at least one cycle each side of every change of ``*_BIST_EN``.
 - The sequencer runs March C- on all SRAMs at once (16 at 8 lanes, 12 at 6 lanes): w0 up, then r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down and r0.
   The address runs over 0 to 511, and histograms act only on addresses 0 to 255.
@@ -705,6 +721,10 @@ Where requests meet
      - executed in clear slots
    * - Ring commands during BIST
      - refused, flagged, and a read answers 0
+   * - BIST requested after a track's closing word, before its drain starts
+     - the track is dropped without a result, as an open track is
+   * - ``ring_rst_n`` released inside a frame
+     - the rest of the frame and the frames behind it without a gap are ignored, and from release 1.3 on they are not forwarded
    * - Ring commands during a core reset
      - held, then executed once after it, or refused if ``mbist_en`` is high through the reset
    * - A core reset during BIST

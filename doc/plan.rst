@@ -431,6 +431,7 @@ From the driver it takes, within 300 um of each point, the unused spare buffer n
 
 The first leg, from ``_49518_`` to ``spare_c05_049``, is 295.1 um.
 No spare gate and no spare flip-flop is used, so R30 and R31 stay open for the first fix that takes a flip-flop.
+The candidate fix of R42 would be that fix, with three flip-flops, and is not part of release 1.3.
 Each used buffer's input leaves its tie net, and its tie cell keeps its other loads.
 
 Rewiring
