@@ -1,7 +1,3 @@
-# Writes the facts of a final database that the hand-off views are held to (scripts/views_vs_db.py):
-# units, die, signal pins with their shapes, instances with master and type, nets with their kind
-# and whether they have wires, the routing layers that any shape occupies, the clocks' ports and,
-# with the flow's constraints, which ports reach a timing check or an output, or are reached.
 foreach library $::env(CORNER_LIBS) {
   read_liberty $library
 }

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from two gate-level netlists.
-
-Every net of the released layout's netlist and of the new synthesized netlist is simulated on the
-same random words of the registers, ports and macro outputs. Register inputs, macro inputs and
-output ports whose words differ are the change. Each changed point gets the new netlist's gates,
-copied from its input back to nets whose words the released netlist already has; of those, the
-one driven nearest the point is taken. The patch is written as plain lines for the layout script.
-"""
 import argparse
 import fnmatch
 import random
@@ -402,6 +394,8 @@ def main():
             leaves[key] = generator.getrandbits(WIDTH)
         return leaves[key]
 
+    # Registers, ports and macro outputs get one random word each by name in all three netlists,
+    # so two nets with the same word are taken as the same function.
     released = Model(Netlist(arguments.released), cells)
     released_synth = Model(Netlist(arguments.released_synth), cells)
     new = Model(Netlist(arguments.new), cells)

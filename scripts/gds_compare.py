@@ -1,13 +1,8 @@
 #!/usr/bin/env python3
-"""Compares two GDS files record by record with the dates of the library and its cells masked.
-
-BGNLIB and BGNSTR each carry a modification and an access date, which a rebuild of the same layout
-changes. Every other record must be equal byte for byte. Exit 0 when the files are equal apart from
-those dates, 1 when a record differs, and 2 when a file cannot be read as GDS.
-"""
 import argparse
 import sys
 
+# A rebuild of the same layout changes only the modification and access dates of these records.
 DATED = {0x01: "BGNLIB", 0x05: "BGNSTR"}
 ENDLIB = 0x04
 
@@ -36,7 +31,7 @@ def records(path):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Compare two GDS files with their dates masked.")
     parser.add_argument("first")
     parser.add_argument("second")
     args = parser.parse_args(argv)

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a copy of a sign-off configuration whose [[macro]] entries take other simulation models.
-
-Each --model NAME=FILE,FILE,... replaces the model list of the [[macro]] entry named NAME, and
-every other line is copied unchanged, so the copy differs from the configuration only in its
-models. The script fails if a named macro has no entry or no model line, if an entry is named
-twice, or if a model file is missing.
-"""
 import argparse
 import os
 import re
@@ -56,7 +49,7 @@ def rewrite(text, models):
 
 
 def main(argv=None):
-    ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    ap = argparse.ArgumentParser(description="Copy a sign-off configuration with other simulation models for its macros.")
     ap.add_argument("--config", required=True, help="the sign-off configuration to copy")
     ap.add_argument("--out", required=True, help="the copy to write")
     ap.add_argument("--model", action="append", default=[], required=True,

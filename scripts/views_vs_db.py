@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a block's hand-off views to the facts of its final database (flow/dump_database.tcl).
-
-Findings are lines that begin with 'read:', 'note:' or 'fail:', and any 'fail:' gives exit 1.
-"""
 import argparse
 import collections
 import os
@@ -422,8 +418,8 @@ class Findings:
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--facts", required=True, help="the database's facts from flow/read_views.tcl")
+    parser = argparse.ArgumentParser(description="Compare the hand-off views with the facts of the final database.")
+    parser.add_argument("--facts", required=True, help="the database's facts from flow/dump_database.tcl")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--netlist", required=True)
