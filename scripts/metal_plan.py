@@ -199,7 +199,7 @@ def main():
     moves = []
     for cell, pin, net in patch["connects"]:
         moves.append((chosen[cell]["name"], pin, names.get(net, net.replace("\\", ""))))
-    moves += patch["reconnects"]
+    moves += [(inst, pin, names.get(net, net)) for inst, pin, net in patch["reconnects"]]
 
     def place_of(inst):
         if inst not in cells_by_name:

@@ -195,15 +195,17 @@ The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 and 1.2 (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for the six-lane derivative (its sources and testbench, also with the kit's SRAM models, placement, equivalence, early sign-off and floorplan check) |
+| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1, 1.2 and 1.3 (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for the six-lane derivative (its sources and testbench, also with the kit's SRAM models, placement, equivalence, early sign-off and floorplan check) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
-| `make signoff RUN=name` | for releases 1.0, 1.1 and 1.2 and then the six-lane derivative in turn: the layout to GDS, the whole sign-off run, the netlist simulations (for the derivative with a stuck cell in each of its 12 SRAMs), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records the derivative's figures, while the three releases are held to theirs. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
+| `make signoff RUN=name` | for releases 1.0, 1.1, 1.2 and 1.3 and the six-lane derivative, one target each (`signoff-1.0` to `signoff-1.3`, `signoff-bpe6`, which `make -j3 -k signoff` runs side by side): the layout to GDS, the whole sign-off run, the netlist simulations (for release 1.3 and the derivative with a stuck cell in each SRAM), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records release 1.3's figures, while the three earlier releases and the derivative are held to theirs. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
 | `make eco-src`, `eco-synth`, `eco-layout`, `eco-final` | release 1.1: the patched copies of RTL and testbench in `build/eco/src`, their synthesis, the patch placed and routed into release 1.0's final database, and the flow's final steps on it (`tools/eco.mk`) |
 | `make spare-src`, `spare-layout`, `spare-final` | release 1.2: the patched testbench in `build/spare/src`, the spare plan and its cells placed and tied in release 1.1's final database, and the flow's final steps on it (`tools/spare.mk`) |
+| `make metal-src`, `metal-synth`, `metal-layout`, `metal-final` | release 1.3: the patched copies in `build/metal/src`, their synthesis, the patch mapped onto spares and rewired in release 1.2's final database, and the flow's final report and GDS merge on it (`tools/metal.mk`) |
+| `make answer-capture`, `answer-capture-candidate` | the probe of the held answer in the ring side's read-back window (R42) on release 1.3, which fails while R42 is open, and on a copy with R42's candidate fix, which passes |
 | `make bpe6-src`, `bpe6-synth`, `bpe6-place`, `bpe6-final`, `bpe6-spare` | the six-lane derivative: its patched copies in `build/bpe6/src`, synthesis, the flow of release 1.0 with `flow/bpe6.mk` in `build/bpe6/flow`, and its spare cells in `build/bpe6/spare` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make views` | the hand-off of the newest signed-off release, 1.2, in `build/views/1.2`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
-| `make views-1.0`, `views-1.1`, `views-1.2` | the hand-off of one release in `build/views/RELEASE` |
+| `make views` | the hand-off of the newest signed-off release, 1.3, in `build/views/1.3`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
+| `make views-1.0`, `views-1.1`, `views-1.2`, `views-1.3` | the hand-off of one release in `build/views/RELEASE` |
 | `make views-bpe6` | the six-lane derivative's hand-off in `build/views/bpe6`, as release 1.2's, with the BIST runs of a stuck cell in each of its 12 SRAMs |
 | `make function-bpe6-kit` | the derivative's bench with the kit's own SRAM models in place of the testbench's (`eco/bpe6/README.rst`) |
 
@@ -220,12 +222,12 @@ Build results go to `build/`, which may be a link to a folder elsewhere.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for chip integration |
 | `rtl/` | the RTL of release 1.0, one module per file (`rtl/files.f`), locked |
-| `eco/` | release 1.1's changes to the RTL and the testbench, in `eco/spare/` release 1.2's to the testbench, and in `eco/bpe6/` the six-lane derivative's to both with its testbench notes, as patches that `make eco-src`, `make spare-src` and `make bpe6-src` apply to copies |
+| `eco/` | release 1.1's changes to the RTL and the testbench, in `eco/spare/` release 1.2's to the testbench, in `eco/metal/` release 1.3's to both, and in `eco/bpe6/` the six-lane derivative's to both with its testbench notes, as patches that `make eco-src`, `make spare-src`, `make metal-src` and `make bpe6-src` apply to copies |
 | `tb/` | the self-checking testbench of the top level and its SRAM models (`tb/README.rst`) |
 | `model/` | the Python reference model and the generator of the testbench's replay cases (`--lanes 6` for the derivative's, in `tests/cases/bpe6`) |
-| `tests/` | model tests, the tests of the floorplan, scan, ECO patch and moved-cell scripts, netlist simulations, the cases they read, and the faults that sign-off plants (`tests/faults`) |
+| `tests/` | model tests, the tests of the floorplan, scan, ECO patch and moved-cell scripts, netlist simulations, the RTL probe of R42 (`tests/rtl`), the cases they read, and the faults that sign-off plants (`tests/faults`) |
 | `constraints/` | constraints for the modes func, mbist and shift |
-| `flow/` | flow settings (`config.mk`, the derivative's `bpe6.mk`, the stage timing's `timing.mk`), floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, spare-cell, picture and hand-off scripts |
-| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) and of the six-lane derivative (`bpe6.toml`), and the specification's limits (`bpe.limits.toml`, `bpe6.limits.toml`) |
+| `flow/` | flow settings (`config.mk`, the derivative's `bpe6.mk`, the stage timing's `timing.mk`), floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, spare-cell, metal-only ECO, picture and hand-off scripts |
+| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) and 1.3 (`bpe_metal.toml`) and of the six-lane derivative (`bpe6.toml`), and the specification's limits (`bpe.limits.toml`, `bpe6.limits.toml`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | make includes, scripts and notes for the synthesis, place-and-route, simulation and equivalence tools |
