@@ -12,7 +12,7 @@ ECO_TIMES := $(ECO_FLOW)/times.txt
 ECO_REPORTS := $(ECO_FLOW)/reports
 ECO_THREADS ?= 8
 ECO_RUN = $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS)
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ECO_FLOW) FLOW_VARIANT=eco \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO_DIR)/synth/bpe.v) SDC_FILE=$(abspath $(PNR_SDC))

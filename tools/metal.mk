@@ -18,7 +18,7 @@ METAL_TIMES := $(METAL_FLOW)/times.txt
 METAL_REPORTS := $(METAL_FLOW)/reports
 METAL_THREADS ?= 8
 METAL_RUN = $(PNR_EXE) -exit -no_init -threads $(METAL_THREADS)
-METAL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+METAL_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(METAL_FLOW) FLOW_VARIANT=metal \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(METAL_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(METAL_DIR)/synth/bpe.v) SDC_FILE=$(abspath $(PNR_SDC))

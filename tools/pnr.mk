@@ -32,8 +32,9 @@ PNR_STAMPS := $(PNR_WORK)/stamps
 PNR_TIMES := $(PNR_WORK)/times.txt
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(PNR_CORES)
 
-# The flow is told that synthesis is done: its results folder holds the netlist and SDC.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow is told that synthesis is done: its results folder holds the netlist and SDC. Its do-
+# targets copy results that other do- targets write, so it runs with -j1 even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))

@@ -22,7 +22,7 @@ SPARE_TIMES := $(SPARE_FLOW)/times.txt
 SPARE_REPORTS := $(SPARE_FLOW)/reports
 SPARE_THREADS ?= 8
 SPARE_RUN = $(PNR_EXE) -exit -no_init -threads $(SPARE_THREADS)
-SPARE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+SPARE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(SPARE_SETTINGS)) WORK_HOME=$(SPARE_FLOW) FLOW_VARIANT=spare \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(SPARE_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(SPARE_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC))
