@@ -7,8 +7,8 @@ These notes list what the chip team needs beyond the interface specification.
 Views
 -----
 
-``make views`` writes the views of the newest signed-off release, release 1.2, to ``build/views/1.2``.
-``make views-1.0``, ``make views-1.1`` and ``make views-1.2`` write those of each release to ``build/views/1.0``, ``build/views/1.1`` and ``build/views/1.2``, and ``make signoff`` judges all three releases.
+``make views`` writes the views of the newest signed-off release, release 1.3, to ``build/views/1.3``.
+``make views-1.0`` to ``make views-1.3`` write those of each release to ``build/views/RELEASE``, and ``make signoff`` judges all four releases.
 The six-lane derivative ``bpe6`` has views of its own, which ``make views-bpe6`` writes to ``build/views/bpe6`` (see Six-lane derivative below).
 
 .. list-table::
@@ -26,6 +26,9 @@ The six-lane derivative ``bpe6`` has views of its own, which ``make views-bpe6``
    * - 1.2
      - 1.1 with spare cells in free sites for metal-only fixes, with the RTL, function, timing and every cell of 1.1 unchanged
      - ``build/views/1.2``
+   * - 1.3
+     - 1.2 with the ring's forwarding after a ring reset fixed in metal alone (finding R40), through three spare buffers, with every cell of 1.2 and its fill where they were
+     - ``build/views/1.3``
 
 Each release's views replace those of the release before it one for one.
 The file names below are those of every release's folder.
@@ -129,6 +132,8 @@ The same 1808 pin names were given by ``report_parasitic_annotation -report_unan
      - 0
      -
 
+In release 1.3 the outputs of the three used spare buffers drive the fix's nets, so every read counts 1805 pins: 1677 spare outputs and the same 128 histogram pins.
+
 No standard cell outside the spares has an output that drives nothing.
 The script exits with 2 if one does, and with 1 on a netlist or LEF file that it cannot read.
 
@@ -138,7 +143,7 @@ They are not among the 1808, since the SPEF carries the capacitance of their pin
 
 The 70 spare flip-flops of release 1.2 have their clocks tied low, so ``check_setup`` lists them as unclocked.
 The read-back allows exactly those, by their prefix ``spare_``, and fails on any other unclocked register.
-The spares are described in the plan (Spare cells), and timing runs at the chip level should expect the same 70 unclocked registers.
+The spares are described in the plan (Spare cells), and timing runs at the chip level should expect the same 70 unclocked registers, in release 1.3 too, whose fix uses no spare flip-flop.
 The GDS is not read back, since OpenROAD has no GDS reader, and only its header record is checked.
 The report lists each view with what was found, and the logs of the sessions are kept in ``read_views`` beside it.
 

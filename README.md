@@ -57,7 +57,9 @@ Closed by the derivative's release: its outline in the locked limits (R36), ever
 Open at the derivative's release:
 
 - The outer lanes (0, 2, 3 and 5) sit 250 to 330 um toward the die's centre from their tables (R35). Timing has 1.1 ns to spare.
-- The static drop (0.75%) is higher than at 8 lanes, at the pass-through stages between the north taps, and the chip's own drop to the taps must stay within 1.06% at 1.25 times the power (`doc/integration.rst`).
+- The static drop (0.75%) is higher than at 8 lanes, at the pass-through stages between the north taps. At 1.25 times the power the chip's own drop to the taps must stay within 11.5 mV (1.06%) on VDD and 6.8 mV (0.63%) on VSS, where the pass-through's clock gate and the 1.5% limit at clock-tree cells set it (R44, `doc/integration.rst`, Supply).
+- The derivative forwards the bytes that it ignores after a ring reset released inside a frame, so the next chip can execute them (R40). This is an erratum of the derivative, with a rule for releasing the ring reset (`doc/integration.rst`, Errata). Release 1.3 fixes it at eight lanes, and the derivative's own metal-only release is still to come.
+- A core reset that meets a ring read's acknowledge can corrupt the read's answer (R42), in every release. `make answer-capture` shows it and fails.
 - The kit's SRAM models take no fault and make neither pin check of the testbench's models, so the fault runs and pin checks rest on our models.
 - The read-back compares no GDS, Liberty delay or SPEF value with the database, and no `[[rebuilt]]` entry compares the views with committed copies.
 - The spare plan's least reach margin is 0.8 um (`g_lane[4].u_lane.table_word[25]`).
