@@ -232,5 +232,5 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
    * - R44
      - The integration notes gave the chip its share of the static drop from the 2% rail limit alone. The 1.5% limit at clock-tree cells leaves it less. At 1.25 times the virus's power the derivative's pass-through clock gate drops 9.4 mV (7.51 mV in run R017) of the 16.2 mV allowed there, so the chip's own drop to the VSS taps must stay within 6.8 mV, not the 11.5 mV given. For release 1.2 the notes gave only the block's own share of 7.0 mV.
      - medium
-     - The integration notes (Supply) give the chip's share on each rail as the lesser of the two limits for releases 1.0, 1.1 and 1.2 and the derivative, each with the run that its figures come from. Release 1.3's share follows from its own sign-off run.
-     - sign-off ``ir`` and the drop at clock-tree cells of runs R007, R012 and R017
+     - The integration notes (Supply) give the chip's share on each rail as the lesser of the two limits for releases 1.0, 1.1 and 1.2 and the derivative, each with the run that its figures come from. Release 1.3's share is the same as release 1.2's (run R018).
+     - sign-off ``ir`` and the drop at clock-tree cells of runs R007, R012, R017 and R018

@@ -321,6 +321,11 @@ The shares below are rounded down to 0.1 mV and hold with the block drawing 1.25
      - 5.61 mV on the worse rail
      - 5.31 / 5.61 mV
      - 9.5 / 9.1 mV (0.88% / 0.84%)
+   * - 1.3
+     - R018
+     - 5.31 / 5.61 mV
+     - 5.31 / 5.61 mV
+     - 9.5 / 9.1 mV (0.88% / 0.84%)
    * - ``bpe6``
      - R017
      - 8.02 / 8.08 mV
@@ -329,7 +334,6 @@ The shares below are rounded down to 0.1 mV and hold with the block drawing 1.25
 
 At eight lanes the worst clock-tree cells are the pass-through's first clock gate (``u_passthrough.u_first_gate.u_cell``) on VDD and ``clkbuf_leaf_5__00528_`` on VSS.
 In the derivative that clock gate is the worst on both rails, and on VSS it leaves the chip the least of any release.
-Release 1.3 will get its row from its own sign-off run.
 
 Clocks and resets
 -----------------

@@ -170,3 +170,12 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 640,396 (derivative)
      - ``r017_bpe6_release.rst``
+   * - R018
+     - release 1.3 from a clean checkout: releases 1.0 to 1.3 and the derivative to GDS, all five whole sign-off runs (PASS), ``--release`` on release 1.3, its views and read-back, own scripts
+     - +1.129 (slow), +3.291 (fast), release 1.3
+     - 0
+     - +0.078 (fast), release 1.3
+     - 0
+     - 0 router, 0 deck
+     - 777,155 (release 1.3, no cell changed)
+     - ``r018_release_1_3.rst``

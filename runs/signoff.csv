@@ -47,6 +47,22 @@ bpe_eco,setup_slack_ns,1.12929
 bpe_eco,synth_cells,32224
 bpe_eco,timed_endpoints,54285
 bpe_eco,wire_length_um,2.56675e+06
+bpe_metal,bench_track_cycles,1088
+bpe_metal,bench_virus_end_ns,90653
+bpe_metal,bench_virus_start_ns,27037
+bpe_metal,cell_area_um2,777155
+bpe_metal,core_area_um2,3.56308e+06
+bpe_metal,die_area_um2,3.6452e+06
+bpe_metal,excepted_endpoints,4018
+bpe_metal,exceptions,15
+bpe_metal,hold_slack_ns,0.077792
+bpe_metal,max_delays_ns,48.316
+bpe_metal,period_ns,8.316
+bpe_metal,power_mw,93.1239
+bpe_metal,setup_slack_ns,1.12885
+bpe_metal,synth_cells,32212
+bpe_metal,timed_endpoints,54285
+bpe_metal,wire_length_um,2.59206e+06
 bpe_spare,bench_track_cycles,1088
 bpe_spare,bench_virus_end_ns,90653
 bpe_spare,bench_virus_start_ns,27037

@@ -11,6 +11,66 @@ The picture shows the routed block by unit, with the macros labelled by lane; `d
 Both come from run R007 (release 1.0).
 Release 1.1 adds 71 cells to that layout and moves none, so it looks the same at this scale; `doc/eco_region.png` (run R009) shows the patched cells beside lane 5's BIST pin registers.
 Release 1.2 adds spare cells in free sites of 1.1's layout, and `doc/spare_clusters.png` (run R012) shows their clusters over it.
+Release 1.3 rewires three of those spares and changes no cell, and `doc/metal_fix.png` (run R018) shows its rerouted nets.
+
+## Release 1.3
+
+Release 1.3 is commit b21eb9f, judged by run R018 from a clean checkout (`runs/r018_release_1_3.rst`).
+It fixes review finding R40 as a metal-only change of release 1.2: a ring reset released inside a frame left the chip forwarding the bytes that it ignored, so the next chip on the ring could execute them as a command of its own.
+The chip now forwards a byte only inside a frame that it reads from its first byte, and `ring_out_valid` stays low up to the next gap (`eco/metal/rtl.patch`, specified in `doc/interface.rst` under Ring reset).
+Release 1.2's RTL, constraints, scripts and sign-off configuration are unchanged, and `make signoff` rebuilds and signs off every release.
+
+- The patched RTL is synthesized, and `scripts/eco_patch.py` finds one changed register, `u_ring.ring_out_valid`. Its new next state is the one that `framing` already has, so the fix needs no new gate: the register's D pin moves to the net at `framing`'s D pin (`doc/plan.rst`, Release 1.3).
+- That net lies 912 um from the register, beyond the plan's reach cap of 300 um, so `scripts/metal_plan.py` carries it through three spare buffers (`spare_c05_049`, `spare_c09_006`, `spare_c38_016`) in legs of 295, 235, 198 and 222 um. `flow/metal_eco.tcl` rewires a copy of release 1.2's final database, reroutes the eight touched nets and checks every cell, fill included.
+- No cell is added, removed, moved or resized, fill stays, and Metal1 keeps every wire. The new Via1 cuts on the three spare outputs and on one rerouted net are the only Metal1 shapes that changed, and `signoff/bpe_metal.toml` lists those four nets under `[frozen]` `except`.
+- The testbench of 1.3 (`eco/metal/tb.patch`) releases the ring reset inside a frame at every byte from 1 to 7, with frames behind it, and reads `ring_out` as the next chip would. It fails on release 1.2's RTL. It also checks the findings R41 and R43 below.
+
+![Release 1.3's rewired nets and spares](doc/metal_fix.png)
+
+The picture (run R018) shows the rerouted nets by layer over the cells, with the three used spares and the rewired register.
+
+`make -j3 -k signoff` gave
+
+    SIGNOFF PASS bpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bpe_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS bpe_spare: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS bpe_metal: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS bpe6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with releases 1.0 to 1.2 and the derivative held to their recorded figures, and `signoff run signoff/bpe_metal.toml --release` then gave `SIGNOFF PASS bpe_metal: 32 passed; not applicable: rebuilt, levels`, with `record` holding every figure to the one that the run wrote.
+Our own scripts passed on all five: scan chains (with the 70 spare flip-flops reported by prefix and not stitched), four-state and BIST netlist simulations (on release 1.3 with a stuck cell in each of the 16 SRAMs), floorplan check with the used spares counted apart, drop at clock-tree cells and skew.
+`make views-1.3` built release 1.3's hand-off and read it back against its final database.
+Release 1.3 is therefore signed off at every target of release 1.0.
+The figures of release 1.3 against release 1.2 (both from R018):
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| setup, func and mbist, slow / fast | +1.129 / +3.291 ns | +1.129 / +3.291 ns |
+| setup, shift, slow / fast | +15.75 / +20.71 ns | +15.72 / +20.70 ns |
+| hold, every mode, slow / fast | +0.231 / +0.078 ns | +0.231 / +0.078 ns |
+| static IR drop, worst rail, at the virus's power | 0.52% (93.1 mW) | 0.52% (93.1 mW) |
+| IR drop at clock-tree cells, own script | 0.52% | 0.52% |
+| clock skew, clk, slow / typical / fast, own script | 0.281 / 0.182 / 0.129 ns | 0.281 / 0.182 / 0.129 ns |
+| cells in the final DEF without fill, standard-cell area | 42,560, 777,155 um2 | 42,560, 777,155 um2 |
+| fix: cells added, removed, moved, resized (goals exactly 0) | | 0, 0, 0, 0 |
+| fix: nets rerouted (goal at most 8) | | 8: 3 new, 3 tie nets, and the old and new D nets of `ring_out_valid` |
+| fix: spares used | | 3 buffers, no gate, no flip-flop |
+| touched paths, `ring_clk` (100 ns), setup slow / hold fast | | +56.98 / +0.614 ns at `ring_out_valid` |
+| DRC and LVS | clean | clean |
+| testbench mutants, all / control | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 |
+| testbench coverage, lines / branches | 98.5% / 97.4% | 98.9% / 98.0% |
+
+Shift setup lost 29 ps on a path that the fix does not touch, through the coupling of the new wires in extraction.
+
+Closed by release 1.3: R40 at eight lanes, the metal-only ECO stage that release 1.2 planned, R41 and R43 in the specification and the testbench, R44 in the integration notes, and the summary headers of five scripts.
+Open at release 1.3:
+
+- R42: a core reset that meets a ring read's acknowledge can corrupt the read's answer in every release, release 1.3 included. `make answer-capture` shows it on release 1.3 and fails, and `make answer-capture-candidate` passes with a candidate fix that needs three flip-flops. The integration notes give the erratum and a rule for the chip.
+- Releases 1.0 to 1.2 keep R40: a chip's ring reset must be released only while no frame passes it (`doc/integration.rst`, Errata). The derivative keeps it too, and its own metal-only release is the next one.
+- The fix used three spare buffers and no spare gate or flip-flop, so the stage's mapping of a cone onto spare gates and the rules for a spare flip-flop (R30, R31) were tested only on the planner's small cases. R23's trunk buffers (R29) remain untried in metal.
+- The used buffers leave cluster `c38` without a full mix, and one register (`g_lane[0].u_lane.u_multiply.scaled[23]`) now has its nearest full mix 242 um away, beyond its reach of 226 um.
+- The table command's bound of five cycles at six lanes (R43) rests on analysis and a directed simulation, and the derivative's bench does not check it.
+- As before, no `[[rebuilt]]` entry compares the hand-off views with committed copies, and the read-back compares no GDS, Liberty delay or SPEF value.
 
 ## Six-lane derivative bpe6, release 1.0
 
@@ -76,7 +136,7 @@ Release 1.1's RTL and function are unchanged, and no cell of 1.1 moved, changed 
 - `tools/spare.mk` and `flow/spare_insert.tcl` place them into free sites, away from routed Metal2 where they can, and route only the tie nets. `signoff/bpe_spare.toml` keeps 1.1's ports, clock tree, placement, pins, pin order, outline and netlist, with the spares as the only exception.
 - The testbench of 1.2 (`eco/spare/tb.patch`) adds a BIST run with a coupled SRAM cell that only March C-'s last read element sees, which catches mutant 17 (an inverted BIST read clock).
 
-The metal-only ECO stage that would use the spares is planned (`doc/plan.rst`, Use) but does not exist yet.
+At release 1.2 the metal-only ECO stage that would use the spares was planned (`doc/plan.rst`, Use) but did not exist; release 1.3 added it.
 
 `make signoff` gave `SIGNOFF PASS bpe: 30 passed` for release 1.0 and `SIGNOFF PASS bpe_eco: 32 passed` for release 1.1, both held by `record` to their released figures, and `SIGNOFF PASS bpe_spare: 31 passed; not applicable: rebuilt, levels, record` for release 1.2.
 `signoff run signoff/bpe_spare.toml --release` then gave `SIGNOFF PASS bpe_spare: 32 passed; not applicable: rebuilt, levels`, with `record` holding every figure to the one that the run wrote, and `make views` built and read back 1.2's hand-off.
