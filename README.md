@@ -23,7 +23,7 @@ Release 1.2's RTL, constraints, scripts and sign-off configuration are unchanged
 - The patched RTL is synthesized, and `scripts/eco_patch.py` finds one changed register, `u_ring.ring_out_valid`. Its new next state is the one that `framing` already has, so the fix needs no new gate: the register's D pin moves to the net at `framing`'s D pin (`doc/plan.rst`, Release 1.3).
 - That net lies 912 um from the register, beyond the plan's reach cap of 300 um, so `scripts/metal_plan.py` carries it through three spare buffers (`spare_c05_049`, `spare_c09_006`, `spare_c38_016`) in legs of 295, 235, 198 and 222 um. `flow/metal_eco.tcl` rewires a copy of release 1.2's final database, reroutes the eight touched nets and checks every cell, fill included.
 - No cell is added, removed, moved or resized, fill stays, and Metal1 keeps every wire. The new Via1 cuts on the three spare outputs and on one rerouted net are the only Metal1 shapes that changed, and `signoff/bpe_metal.toml` lists those four nets under `[frozen]` `except`.
-- The testbench of 1.3 (`eco/metal/tb.patch`) releases the ring reset inside a frame at every byte from 1 to 7, with frames behind it, and reads `ring_out` as the next chip would. It fails on release 1.2's RTL. It also checks the findings R41 and R43 below.
+- The testbench of 1.3 (`eco/metal/tb.patch`) releases the ring reset inside a frame at every byte from 1 to 7, with frames behind it, and reads `ring_out` as the next chip would. It fails on release 1.2's RTL. It also checks R41 (BIST requested behind a closing word) and R43 (the wait of a table command behind a full stream of hits).
 
 ![Release 1.3's rewired nets and spares](doc/metal_fix.png)
 
