@@ -2,7 +2,8 @@
 # Poppy runs the core_reset run of a patched copy with tests/rtl/answer_capture.sv bound into the
 # ring end, which reports every read answer whose rsp_data changed between the ring edge that
 # sees the synchronized acknowledge and the edge that latches it (R42). The bench cannot see
-# rsp_data, so this stands apart from the runs that sign-off makes. It fails while R42 is open.
+# rsp_data, so this stands apart from the runs that sign-off makes. It fails on releases 1.0 to 1.3,
+# where R42 is open, and passes on release 1.4 (answer-capture-1.4).
 PROBE_SRC ?= $(METAL_SRC)
 PROBE_DIR ?= build/probe
 PROBE_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROBE_SRC)/design.json'))['files']))")
