@@ -14,7 +14,8 @@ include tools/netlist_sim.mk
 .PHONY: check test-model function function-eco early check-floorplan signoff python-modules ir-clock ir-maps skew clean views
 
 # CI
-check: test-model function function-eco function-spare function-metal place equiv early check-floorplan \
+check: test-model function function-eco function-spare function-metal function-readback answer-capture-1.4 place equiv \
+	early check-floorplan \
 	function-bpe6 function-bpe6-kit bpe6-place bpe6-equiv bpe6-early bpe6-check-floorplan
 
 test-model:
@@ -37,9 +38,9 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def build/flow/bpe_placed.def --config flow/config.mk --cell-growth 1.07
 
 # SIGN-OFF
-# Release 1.0, its ECO release 1.1, release 1.2 with spare cells, the metal-only release 1.3 and the
-# six-lane derivative are each built, run whole and checked by the project's own scripts.
-# SIGNOFF_FLAGS can add --record, which only release 1.3 takes: the released configurations are
+# Release 1.0, its ECO release 1.1, release 1.2 with spare cells, the metal-only releases 1.3 and 1.4
+# and the six-lane derivative are each built, run whole and checked by the project's own scripts.
+# SIGNOFF_FLAGS can add --record, which only release 1.4 takes: the released configurations are
 # never recorded again, so their record check holds them to the committed figures. The Python
 # modules of the last steps are checked first.
 SIGNOFF_FLAGS ?=
@@ -47,8 +48,8 @@ RELEASED_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
 ECO_CONFIG := signoff/bpe_eco.toml
 
 # Each level is a target of its own, so that make -j3 signoff runs three of them side by side.
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-bpe6
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-bpe6
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-bpe6
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-bpe6
 
 signoff-1.0: python-modules final
 	signoff run $(SIGNOFF_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe
@@ -71,12 +72,22 @@ signoff-1.2: python-modules spare-final spare-src
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_spare IR_PICTURES=$(SIGNOFF_OUT)/bpe_spare
 
 signoff-1.3: python-modules metal-final metal-src
-	signoff run $(METAL_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_metal
+	signoff run $(METAL_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe_metal
 	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(METAL_FLOW)/bpe_metal.v NETSIM_DIR=$(METAL_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)"
 	python3 scripts/check_floorplan.py --def $(METAL_FLOW)/bpe_metal.def --config flow/config.mk \
 		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --used $(METAL_FLOW)/used.txt
 	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_metal IR_PICTURES=$(SIGNOFF_OUT)/bpe_metal
+
+# The used spare flip-flops are on the chains, and the probe of R42 must pass.
+signoff-1.4: python-modules readback-final readback-src
+	signoff run $(READBACK_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_readback
+	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(READBACK_FLOW)/bpe_readback.v NETSIM_DIR=$(READBACK_DIR)/netsim \
+		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX) --used $(READBACK_FLOW)/used.txt"
+	python3 scripts/check_floorplan.py --def $(READBACK_FLOW)/bpe_readback.def --config flow/config.mk \
+		--spares flow/spare.mk --reach $(SPARE_FLOW)/reach.txt --used $(READBACK_FLOW)/used.txt
+	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe_readback IR_PICTURES=$(SIGNOFF_OUT)/bpe_readback
+	$(MAKE) answer-capture-1.4
 
 signoff-bpe6: python-modules bpe6-spare bpe6-src
 	signoff run $(BPE6_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe6
@@ -111,12 +122,12 @@ skew:
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/signoff build/eco build/spare build/metal build/bpe6 build/views
+	rm -rf build/synth build/flow build/equiv build/signoff build/eco build/spare build/metal build/readback build/bpe6 build/views build/probe*
 
 # HAND-OFF
-# make views writes the views of the newest signed-off release, and views-1.0 to views-1.3 those of
+# make views writes the views of the newest signed-off release, and views-1.0 to views-1.4 those of
 # each release, in build/views/RELEASE.
-HANDOFF_RELEASE ?= 1.3
+HANDOFF_RELEASE ?= 1.4
 
 views: views-$(HANDOFF_RELEASE)
 
@@ -200,6 +211,31 @@ function-metal: metal-src
 	signoff run $(METAL_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_metal
 
 include tools/metal.mk
+
+# RELEASE 1.4
+# A metal-only fix of R42 on release 1.3's routed database, through spare flip-flops and gates. The
+# RTL is release 1.3's with the patch in eco/readback/, and the testbench is 1.3's with the testbench
+# patch there, in build/readback/src.
+READBACK_DIR := build/readback
+READBACK_SRC := $(READBACK_DIR)/src
+READBACK_PATCHES := $(METAL_PATCHES) $(sort $(wildcard eco/readback/*.patch))
+READBACK_SRC_STAMP = $(shell python3 scripts/stamp.py $(READBACK_DIR)/src.sum $(READBACK_PATCHES) design.json rtl/files.f \
+	$(RELEASED_RTL) $(wildcard tb/*.sv tb/models/*.sv))
+READBACK_CONFIG := signoff/bpe_readback.toml
+
+.PHONY: readback-src readback-synth function-readback
+readback-src: $(READBACK_SRC)/design.json
+
+$(READBACK_SRC)/design.json: $(READBACK_SRC_STAMP)
+	$(call patched_copy,$(READBACK_SRC),$(READBACK_PATCHES))
+
+readback-synth: readback-src
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(READBACK_DIR)/synth SYNTH_SOURCES=$(READBACK_SRC)/rtl/files.f
+
+function-readback: readback-src
+	signoff run $(READBACK_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_readback
+
+include tools/readback.mk
 include tools/rtl_probe.mk
 
 # SIX-LANE DERIVATIVE bpe6

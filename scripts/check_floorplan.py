@@ -377,7 +377,7 @@ def check_layers(check, design, settings):
                  f"the layout has shapes on {CHIP_LAYER}, which belongs to the chip")
 
 
-def check_scan(check, design, masters, settings, spare_prefix=None):
+def check_scan(check, design, masters, settings, spare_prefix=None, used=()):
     for hook in ("POST_FLOORPLAN_TCL", "POST_GLOBAL_PLACE_TCL"):
         check.expect(bool(settings.get(hook)), f"{hook} set", f"{hook} is not set, so scan is left out")
     flops = [name for name, (master, _) in design["components"].items() if re.search(r"_s?df", master)]
@@ -470,7 +470,8 @@ def check_scan(check, design, masters, settings, spare_prefix=None):
         return
 
     # Spares off the chains
-    spares = {name for name in flops if name.startswith(spare_prefix)}
+    # A spare flop that a fix took is a scan flop like any other, on a chain.
+    spares = {name for name in flops if name.startswith(spare_prefix) and name not in used}
     scan_flops = set(flops) - set(plain) - spares
     loose = sorted(scan_flops - visited)
     stitched = sorted(spares & visited)
@@ -517,7 +518,7 @@ def spare_clusters(design, prefix):
     return clusters, strays
 
 
-def check_spare_cells(check, design, masters, settings, clusters, strays, depleted=()):
+def check_spare_cells(check, design, masters, settings, clusters, strays, depleted=(), used=()):
     prefix = settings["SPARE_PREFIX"]
     mix = read_mix(settings)
     spares = [name for cluster in clusters.values() for name in cluster["spares"]]
@@ -579,8 +580,13 @@ def check_spare_cells(check, design, masters, settings, clusters, strays, deplet
     crowded = sorted(f"{net} ({len(terms)})" for net, terms in loads.items() if len(terms) > fanout)
     check.expect(not crowded, f"no tie net has more than {fanout} loads",
                  f"{len(crowded)} tie nets have more than {fanout} loads, such as {', '.join(crowded[:3])}")
+    # A used spare may keep a tied input only while its output drives the fix, as a constant.
+    constants = {name for name in used if name in design["components"] and any(
+        figures["direction"] != "INPUT" and figures["signal"] and net_of.get((name, pin))
+        and len(design["nets"][net_of[(name, pin)]]) > 1
+        for pin, figures in masters[design["components"][name][0]]["pins"].items())}
     foreign = sorted(f"{component}/{pin}" for terms in loads.values() for component, pin in terms
-                     if component not in spare_names)
+                     if component not in spare_names and component not in constants)
     check.expect(not foreign, "tie nets tie spares alone",
                  f"{len(foreign)} loads of the tie nets are no spare inputs, such as {', '.join(foreign[:3])}")
 
@@ -697,6 +703,11 @@ def check_used_spares(check, design, masters, settings, clusters, used):
                 idle.append(f"{pin} tied")
             elif figures["direction"] != "INPUT" and (net is None or len(design["nets"][net]) < 2):
                 idle.append(f"{pin} open")
+        # A spare whose inputs all stay tied and whose output is wired gives a constant.
+        inputs = [pin for pin, figures in masters[master]["pins"].items()
+                  if figures["signal"] and figures["direction"] == "INPUT"]
+        if inputs and all(f"{pin} tied" in idle for pin in inputs) and len(idle) == len(inputs):
+            idle = []
         check.expect(not idle, f"used spare {name} ({master}) wired into the fix",
                      f"used spare {name} is not wired into the fix: {', '.join(idle)}")
     return depleted
@@ -838,15 +849,15 @@ def main():
         check_scan(check, design, masters, settings)
     else:
         spare_settings = read_settings(args.spares)
-        check_scan(check, design, masters, settings, spare_settings["SPARE_PREFIX"])
+        used = read_used(args.used) if args.used else []
+        check_scan(check, design, masters, settings, spare_settings["SPARE_PREFIX"], set(used))
         clusters, strays = spare_clusters(design, spare_settings["SPARE_PREFIX"])
         before, depleted = None, {}
         if args.used:
-            used = read_used(args.used)
             before = copy.deepcopy(clusters)
             check.expect(used, f"{len(used)} used spares in {args.used}", f"{args.used} names no spare")
             depleted = check_used_spares(check, design, masters, spare_settings, clusters, used)
-        check_spare_cells(check, design, masters, spare_settings, clusters, strays, depleted)
+        check_spare_cells(check, design, masters, spare_settings, clusters, strays, depleted, set(used))
         reach = read_reach(args.reach)
         check_spare_reach(check, design, masters, spare_settings, clusters, reach, before)
         if args.r23_patch:

@@ -360,6 +360,135 @@ def read_locations(def_path):
     return locations
 
 
+# REWRITES INTO THE MIX
+# Pins name the gate's inputs, or t1, t2 for the outputs of earlier steps.
+REWRITES = {
+    "sg13g2_and2": [("sg13g2_nand2_1", {"A": "A", "B": "B"}), ("sg13g2_inv_1", {"A": "t1"})],
+    "sg13g2_and3": [("sg13g2_nand3_1", {"A": "A", "B": "B", "C": "C"}), ("sg13g2_inv_1", {"A": "t1"})],
+    "sg13g2_or3": [("sg13g2_nor3_1", {"A": "A", "B": "B", "C": "C"}), ("sg13g2_inv_1", {"A": "t1"})],
+    "sg13g2_nand2b": [("sg13g2_inv_1", {"A": "A_N"}), ("sg13g2_nand2_1", {"A": "t1", "B": "B"})],
+    "sg13g2_xnor2": [("sg13g2_xor2_1", {"A": "A", "B": "B"}), ("sg13g2_inv_1", {"A": "t1"})],
+    "sg13g2_a21o": [("sg13g2_a21oi_1", {"A1": "A1", "A2": "A2", "B1": "B1"}), ("sg13g2_inv_1", {"A": "t1"})],
+    "sg13g2_o21a": [("sg13g2_o21ai_1", {"A1": "A1", "A2": "A2", "B1": "B1"}), ("sg13g2_inv_1", {"A": "t1"})],
+}
+
+
+def fan_in(model, net, depth):
+    """Nets of the combinational fan-in of a net, to a number of gate levels, with their level."""
+    found = {net: 0}
+    frontier = [net]
+    for level in range(1, depth + 1):
+        following = []
+        for current in frontier:
+            if current not in model.driver:
+                continue
+            instance, _ = model.driver[current]
+            master, pins = model.netlist.instances[instance]
+            cell = model.cells[master]
+            if cell.next_state or cell.is_gate:
+                continue
+            for pin in cell.inputs:
+                if pins.get(pin) and pins[pin][0] not in found:
+                    found[pins[pin][0]] = level
+                    following.append(pins[pin][0])
+        frontier = following
+    return found
+
+
+def rectify(released, new, cells, changed, points_new, depth, by_word, added_words):
+    """One net of the layout and a net of the new netlist whose function, or its inverse, in its
+    place makes the most changed registers equal to the new netlist's, and no other point differ."""
+    counts = defaultdict(int)
+    for key in changed:
+        for net in fan_in(released, released.netlist.instances[released.registers[key[1]]][1]["D"][0], depth):
+            counts[net] += 1
+    common = sorted(net for net, count in counts.items() if count > 1 and net in released.driver)
+    counts = defaultdict(int)
+    for key in changed:
+        for net in fan_in(new, new.netlist.instances[new.registers[key[1]]][1]["D"][0], depth):
+            counts[net] += 1
+    sources = sorted(net for net, count in counts.items() if count > 1 and net in new.words)
+
+    # Gates and compare points behind each load
+    def reach(instance, pin):
+        master = released.netlist.instances[instance][0]
+        cell = cells.get(master)
+        if cell is None or cell.next_state or cell.is_gate:
+            return [], {instance}
+        order, points, stack, seen = [], set(), [instance], {instance}
+        while stack:
+            current = stack.pop()
+            order.append(current)
+            current_master, current_pins = released.netlist.instances[current]
+            current_cell = cells[current_master]
+            for output, bits in current_pins.items():
+                if output not in current_cell.outputs or not bits:
+                    continue
+                if released.netlist.ports.get(bits[0]) == "output":
+                    points.add(bits[0])
+                for load, _ in released.loads.get(bits[0], []):
+                    load_cell = cells.get(released.netlist.instances[load][0])
+                    if load_cell is None or load_cell.next_state or load_cell.is_gate:
+                        points.add(load)
+                    elif load not in seen:
+                        seen.add(load)
+                        stack.append(load)
+        return order, points
+
+    changed_instances = {released.registers[key[1]] for key in changed}
+
+    def evaluate(net, replacement, moved, gates, points):
+        values = {}
+
+        def value(current):
+            if current in values:
+                return values[current]
+            if current in released.driver and released.driver[current][0] in gates:
+                instance, output = released.driver[current]
+                master, pins = released.netlist.instances[instance]
+                scope = {pin: (replacement if (instance, pin) in moved else value(pins[pin][0])) if pins.get(pin) else 0
+                         for pin in cells[master].inputs}
+                scope["MASK"] = MASK
+                values[current] = eval(cells[master].compiled[output], {}, scope)
+                return values[current]
+            return released.words[current]
+
+        for instance in points:
+            master, pins = released.netlist.instances[instance]
+            key = register_key(instance)
+            if ("register", key) not in points_new or released.registers.get(key) != instance:
+                return False
+            scope = {pin: (replacement if (instance, pin) in moved else value(pins[pin][0])) if pins.get(pin) else 0
+                     for pin in cells[master].inputs}
+            scope["MASK"] = MASK
+            if eval(cells[master].compiled_next, {}, scope) != points_new[("register", key)]:
+                return False
+        return True
+
+    # Only loads whose fan-out ends at changed registers move to the new net.
+    best = None
+    for net in common:
+        moved, gates, points = set(), set(), set()
+        for instance, pin in released.loads.get(net, []):
+            order, reached = reach(instance, pin)
+            if reached and reached <= changed_instances:
+                moved.add((instance, pin))
+                gates.update(order)
+                points |= reached
+        if len(points) < 2 or len(gates) > 5000:
+            continue
+        for source in sources:
+            for inverted in (False, True):
+                word = new.words[source] ^ (MASK if inverted else 0)
+                if word == released.words[net]:
+                    continue
+                if evaluate(net, word, moved, gates, points):
+                    score = (-len(points), int(inverted), len(moved), net)
+                    if best is None or score < best[0]:
+                        best = (score, (net, source, inverted, sorted(moved), gates, points))
+    return best[1] if best else None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="netlist of the released layout")
@@ -375,6 +504,9 @@ def main():
     parser.add_argument("--patch", required=True, help="lines for the layout script")
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--mix", nargs="+", help="the only gates that the patch may use; others are rewritten")
+    parser.add_argument("--rectify-depth", type=int, default=0,
+                        help="search the changed registers' common fan-in to this depth for one net to replace")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -421,7 +553,15 @@ def main():
 
     # LAYOUT DIFFERENCE
     changed = sorted(key for key in points_new if key in points_released and points_new[key] != points_released[key])
-    missing = sorted(key for key in points_new if key not in points_released and key[0] != "reset")
+    new_registers = sorted(key[1] for key in points_new if key[0] == "register" and key not in points_released)
+    if new_registers and not arguments.mix:
+        raise SystemExit("eco_patch: new registers need --mix, since they go onto spare flip-flops")
+    if new_registers:
+        report.append(f"new registers: {len(new_registers)}")
+    for key in new_registers:
+        report.append(f"  {key}")
+    missing = sorted(key for key in points_new if key not in points_released and key[0] != "reset"
+                     and not (key[0] == "register" and key[1] in new_registers))
     report.append(f"changed against the released layout: {len(changed)}")
     for key in changed:
         report.append("  " + " ".join(str(part) for part in key))
@@ -456,12 +596,16 @@ def main():
 
     added_words = defaultdict(list)    # nets that the patch adds, by word, with the register they serve
 
+    forbidden = set()
+
     def reusable(word, target, extra_loads):
         candidates = []
         for net, near in added_words.get(word, []):
             loads = extra_loads.get(net, 0)
             candidates.append((loads >= arguments.max_fanout, distance_between(near, target), net))
         for net in by_word.get(word, []):
+            if net in forbidden:
+                continue
             if net in released.driver:
                 master = released.netlist.instances[released.driver[net][0]][0]
                 if cells[master].is_gate:
@@ -472,56 +616,186 @@ def main():
             candidates.append((loads >= arguments.max_fanout, distance(net, target), net))
         return min(candidates)[2] if candidates else None
 
-    # PATCH
+    # GATES OUTSIDE THE MIX
+    # Each is rebuilt from gates of the mix, input pins first, and its word is checked below.
+    def mix_master(master):
+        if not arguments.mix or master in arguments.mix:
+            return master
+        base = re.sub(r"_\d+$", "_1", master)
+        return base if base in arguments.mix else None
+
+    # REGISTERS THAT THE LAYOUT LACKS
+    # Their outputs get new nets first, so that the cones below can take them.
     lines = []
     added = 0
     extra_loads = defaultdict(int)
     reused = set()
-    for key in changed:
-        target = released.registers[key[1]]
-        master, pins = released.netlist.instances[target]
-        new_register = new.registers[key[1]]
-        new_master, new_pins = new.netlist.instances[new_register]
-        new_net = new_pins["D"][0]
-        copies = {}
+    registers_added = {}
+    anchor = None
+    if changed:
+        anchor = released.registers[changed[0][1]]
+    for number, key in enumerate(new_registers, 1):
+        instance = new.registers[key]
+        master, pins = new.netlist.instances[instance]
+        name = f"{arguments.prefix}_register_{number}"
+        output = f"{arguments.prefix}_q_{number}"
+        registers_added[key] = (name, output)
+        added_words[new.words[pins["Q"][0]]].append((output, anchor or ""))
 
-        def build(net):
-            nonlocal added
-            if net in copies:
-                return copies[net]
-            word = new.words[net]
-            existing = reusable(word, target, extra_loads)
-            if existing is not None:
-                extra_loads[existing] += 1
-                reused.add(existing)
-                copies[net] = existing
-                return existing
-            if net not in new.driver:
-                raise SystemExit(f"eco_patch: no net of the layout carries {net} of the new netlist")
-            instance, output = new.driver[net]
-            gate_master, gate_pins = new.netlist.instances[instance]
-            if cells[gate_master].next_state or cells[gate_master].is_gate:
-                raise SystemExit(f"eco_patch: {net} comes from register {instance}, which the layout lacks")
-            # Buffers are not copied: repair buffers the new loads as the layout needs.
-            if cells[gate_master].outputs.get(output) in ("A",):
-                copies[net] = build(gate_pins["A"][0])
-                return copies[net]
+    copies = {}
+
+    def build(net, target):
+        nonlocal added
+        if net in copies:
+            return copies[net]
+        word = new.words[net]
+        existing = reusable(word, target, extra_loads)
+        if existing is not None:
+            extra_loads[existing] += 1
+            reused.add(existing)
+            copies[net] = existing
+            return existing
+        if net in ("1'b0", "1'b1"):
+            return net
+        if net not in new.driver:
+            raise SystemExit(f"eco_patch: no net of the layout carries {net} of the new netlist")
+        instance, output = new.driver[net]
+        gate_master, gate_pins = new.netlist.instances[instance]
+        if cells[gate_master].next_state or cells[gate_master].is_gate:
+            raise SystemExit(f"eco_patch: {net} comes from register {instance}, which the layout lacks")
+        # Buffers are not copied: repair buffers the new loads as the layout needs.
+        if cells[gate_master].outputs.get(output) in ("A",):
+            copies[net] = build(gate_pins["A"][0], target)
+            return copies[net]
+        master = mix_master(gate_master)
+        if master:
             added += 1
             name = f"{arguments.prefix}_cell_{added}"
             output_net = f"{arguments.prefix}_net_{added}"
             copies[net] = output_net
             added_words[word].append((output_net, target))
-            connections = [(pin, build(bits[0])) for pin, bits in gate_pins.items() if bits and pin != output]
-            lines.append(f"cell {name} {gate_master} {target.lstrip(chr(92))}")
+            connections = [(pin, build(bits[0], target)) for pin, bits in gate_pins.items() if bits and pin != output]
+            lines.append(f"cell {name} {master} {target.lstrip(chr(92))}")
             lines.append(f"net {output_net}")
             lines.append(f"connect {name} {output} {output_net}")
             for pin, source in connections:
                 lines.append(f"connect {name} {pin} {source.lstrip(chr(92))}")
+            patch_cells.append((master, output, dict(connections), output_net))
+            expected[output_net] = word
             return output_net
+        if gate_master.rsplit("_", 1)[0] not in REWRITES:
+            raise SystemExit(f"eco_patch: {instance} is a {gate_master}, which neither the mix nor a rewrite gives")
+        sources = {pin: build(bits[0], target) for pin, bits in gate_pins.items() if bits and pin != output}
+        outputs = []
+        for step_master, step_pins in REWRITES[gate_master.rsplit("_", 1)[0]]:
+            if step_master not in arguments.mix:
+                raise SystemExit(f"eco_patch: the rewrite of {gate_master} leaves the mix")
+            inputs = {pin: outputs[int(source[1:]) - 1] if source.startswith("t") and source[1:].isdigit()
+                      else sources[source] for pin, source in step_pins.items()}
+            step_output = "X" if step_master in ("sg13g2_or2_1",) else "Y"
+            added += 1
+            name = f"{arguments.prefix}_cell_{added}"
+            output_net = f"{arguments.prefix}_net_{added}"
+            outputs.append(output_net)
+            lines.append(f"cell {name} {step_master} {target.lstrip(chr(92))}")
+            lines.append(f"net {output_net}")
+            lines.append(f"connect {name} {step_output} {output_net}")
+            for pin, source in inputs.items():
+                lines.append(f"connect {name} {pin} {source.lstrip(chr(92))}")
+            patch_cells.append((step_master, step_output, inputs, output_net))
+        copies[net] = outputs[-1]
+        added_words[word].append((outputs[-1], target))
+        expected[outputs[-1]] = word
+        return outputs[-1]
 
-        source = build(new_net)
+    patch_cells = []
+    expected = {}
+
+    # ONE NET FOR MANY CHANGED REGISTERS
+    # A change of an enable or a select reaches many registers through one net of the layout. The
+    # search replaces one net of their fan-in, at the loads that lead only to changed registers, by
+    # a net of the new netlist or its inverse, where every register it reaches then equals the new
+    # netlist's. The registers that it leaves get cones of their own.
+    rectified = set()
+    if arguments.rectify_depth and changed:
+        choice = rectify(released, new, cells, changed, points_new, arguments.rectify_depth, by_word, added_words)
+        if choice:
+            net, source, inverted, loads, gates, points = choice
+            # Nets behind the moved loads carry the old function only until the rewiring, so the
+            # new cone must not take them.
+            for gate in gates:
+                master, pins = released.netlist.instances[gate]
+                forbidden.update(bits[0] for pin, bits in pins.items() if pin in cells[master].outputs and bits)
+            driver = released.driver[net][0]
+            target = min((released.registers[key[1]] for key in changed),
+                         key=lambda register: distance_between(driver, register))
+            copies = {}
+            built = build(source, target)
+            if inverted:
+                added += 1
+                name = f"{arguments.prefix}_cell_{added}"
+                output_net = f"{arguments.prefix}_net_{added}"
+                lines.append(f"cell {name} sg13g2_inv_1 {target.lstrip(chr(92))}")
+                lines.append(f"net {output_net}")
+                lines.append(f"connect {name} Y {output_net}")
+                lines.append(f"connect {name} A {built.lstrip(chr(92))}")
+                patch_cells.append(("sg13g2_inv_1", "Y", {"A": built}, output_net))
+                expected[output_net] = new.words[source] ^ MASK
+                built = output_net
+            for instance, pin in loads:
+                lines.append(f"reconnect {instance.lstrip(chr(92))} {pin} {built.lstrip(chr(92))}")
+            report.append(f"replaced {net} ({len(loads)} loads) by {'the inverse of ' if inverted else ''}{source}"
+                          f" of the new netlist, as {built}")
+            rectified = {key for key in changed if released.registers[key[1]] in points}
+
+    # CONES OF THE CHANGED REGISTERS
+    for key in changed:
+        if key in rectified:
+            continue
+        target = released.registers[key[1]]
+        master, pins = released.netlist.instances[target]
+        new_register = new.registers[key[1]]
+        new_master, new_pins = new.netlist.instances[new_register]
+        copies = {}
+        source = build(new_pins["D"][0], target)
         lines.append(f"reconnect {target.lstrip(chr(92))} D {source.lstrip(chr(92))}")
         report.append(f"patched {target} D from {pins['D'][0]} to {source}")
+
+    # CONES OF THE NEW REGISTERS
+    # A register takes a spare flip-flop. A reset pin that the new netlist ties high is held
+    # inactive, and the clock is named by its port, which the plan turns into a leaf net.
+    for key in new_registers:
+        name, output = registers_added[key]
+        instance = new.registers[key]
+        master, pins = new.netlist.instances[instance]
+        copies = {}
+        source = build(pins["D"][0], name)
+        lines.append(f"register {name} {key}")
+        lines.append(f"net {output}")
+        lines.append(f"connect {name} Q {output}")
+        lines.append(f"connect {name} D {source.lstrip(chr(92))}")
+        clock = pins["CLK"][0]
+        if clock not in new.netlist.ports:
+            raise SystemExit(f"eco_patch: register {key} is clocked by {clock}, not by a clock port")
+        lines.append(f"clock {name} CLK {clock}")
+        reset = pins.get("RESET_B", ["1'b1"])[0]
+        if new.words.get(reset, MASK if reset == "1'b1" else None) == MASK:
+            lines.append(f"tiehigh {name} RESET_B")
+        else:
+            lines.append(f"connect {name} RESET_B {build(reset, name).lstrip(chr(92))}")
+        report.append(f"register {key} as {name}, D from {source}")
+
+    # CHECK OF THE PATCH'S WORDS
+    words = dict(released.words)
+    for key, (name, output) in registers_added.items():
+        words[output] = new.words[new.netlist.instances[new.registers[key]][1]["Q"][0]]
+    for master, output, inputs, net in patch_cells:
+        scope = {pin: words[source] if source not in ("1'b0", "1'b1") else (MASK if source == "1'b1" else 0)
+                 for pin, source in inputs.items()}
+        scope["MASK"] = MASK
+        words[net] = eval(cells[master].compiled[output], {}, scope)
+        if net in expected and words[net] != expected[net]:
+            raise SystemExit(f"eco_patch: {net} from {master} does not give the new netlist's function")
 
     report.append(f"cells added: {added}")
     report.append(f"nets reused: {len(reused)}")

@@ -171,6 +171,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--include", required=True)
     parser.add_argument("--spare-prefix", help="name prefix of spare flops, which stay off the chains")
+    parser.add_argument("--used", help="spare cells that a metal-only fix took, one a line, whose flops are chained")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -196,9 +197,14 @@ def main():
     flops = [instance for instance in netlist.instances
              if instance.cell in cells and cells[instance.cell].sequential and not cells[instance.cell].clock_gate]
     spares = []
+    used = set()
+    if arguments.used:
+        used = {line.split()[0] for line in Path(arguments.used).read_text().splitlines() if line.strip()}
     if arguments.spare_prefix:
-        spares = [flop for flop in flops if flop.name.lstrip("\\").startswith(arguments.spare_prefix)]
-        flops = [flop for flop in flops if not flop.name.lstrip("\\").startswith(arguments.spare_prefix)]
+        spares = [flop for flop in flops if flop.name.lstrip("\\").startswith(arguments.spare_prefix)
+                  and flop.name.lstrip("\\") not in used]
+        flops = [flop for flop in flops if not flop.name.lstrip("\\").startswith(arguments.spare_prefix)
+                 or flop.name.lstrip("\\") in used]
     plain = [flop for flop in flops if not scan_flop(flop, cells)]
     loose = [flop for flop in flops if scan_flop(flop, cells) and flop.name not in chained]
     stitched = [flop for flop in spares if flop.name in chained]
@@ -213,6 +219,7 @@ def main():
         "netlist": str(Path(arguments.netlist).resolve()),
         "flops": len(flops),
         "spare_flops": len(spares),
+        "used_spare_flops": sorted(flop.name for flop in flops if flop.name.lstrip("\\") in used),
         "chains": [{"chain": record["chain"], "clock": record["clock"], "length": len(record["flops"]),
                     "inversions": int(sum(record["inversions"])),
                     "first": record["flops"][0].name if record["flops"] else None,
@@ -233,6 +240,9 @@ def main():
     write_include(arguments.include, records, arguments.instance)
     if arguments.spare_prefix:
         print(f"spare flops: {len(spares)} named {arguments.spare_prefix}*, not stitched")
+    for flop in flops:
+        if flop.name.lstrip("\\") in used:
+            print(f"used spare flop on a chain: {flop.name}")
     print(f"SCAN CHAINS PASS: {len(records)} chains, {len(chained)} of {len(flops)} flip-flops")
 
 

@@ -116,7 +116,7 @@ from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
 
 
-# RELEASE 1.2
+# RELEASE 1.3
 # A metal-only fix: every cell of release 1.2, fill included, stays as placed, and Metal1 stays as
 # drawn but for the Via1 cuts of the rewired pins, whose Metal1 enclosures the layer check counts.
 # The outputs of the three used spares (spare_c05_049, spare_c09_006, spare_c38_016) were open, so

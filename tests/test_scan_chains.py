@@ -36,3 +36,26 @@ def test_other_flop_off_the_chains_fails(tmp_path):
     assert "1 scan flops are on no chain, first \\u_core.loose_q" in result.stdout
     assert "1 spare flops are on a chain, first spare_c00_001" in result.stdout
     assert not (tmp_path / "chains.svh").exists()
+
+
+def test_used_spare_flop_on_a_chain_passes(tmp_path):
+    result = run_chains(tmp_path, "used.v", "--spare-prefix", "spare_", "--used", str(CASES / "used.txt"))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "spare flops: 1 named spare_*, not stitched" in result.stdout
+    assert "used spare flop on a chain: spare_c00_000" in result.stdout
+    assert "SCAN CHAINS PASS: 2 chains, 4 of 4 flip-flops" in result.stdout
+
+
+def test_used_spare_flop_off_the_chains_fails(tmp_path):
+    result = run_chains(tmp_path, "spare.v", "--spare-prefix", "spare_", "--used", str(CASES / "used.txt"))
+    assert result.returncode == 1
+    assert "1 scan flops are on no chain, first spare_c00_000" in result.stdout
+    assert not (tmp_path / "chains.svh").exists()
+
+
+def test_unused_spare_flop_on_a_chain_fails(tmp_path):
+    # the same layout without the list of used spares
+    result = run_chains(tmp_path, "used.v", "--spare-prefix", "spare_")
+    assert result.returncode == 1
+    assert "1 spare flops are on a chain, first spare_c00_000" in result.stdout
+    assert not (tmp_path / "chains.svh").exists()

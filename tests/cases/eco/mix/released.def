@@ -1,0 +1,11 @@
+VERSION 5.8 ;
+DESIGN bpe ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 5 ;
+    - _10_ sg13g2_nand2_1 + PLACED ( 10000 20000 ) N ;
+    - rebuffer1 sg13g2_buf_1 + PLACED ( 12000 20000 ) N ;
+    - u_port.state$_DFF_P_ sg13g2_dfrbpq_1 + PLACED ( 20000 20000 ) N ;
+    - _11_ sg13g2_nor2_1 + PLACED ( 50000 20000 ) N ;
+    - u_port.held$_DFF_P_ sg13g2_dfrbpq_1 + PLACED ( 60000 20000 ) N ;
+END COMPONENTS
+END DESIGN
