@@ -3,7 +3,7 @@ Penang-BPE design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
-R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it, R33 from the first testbench runs of the six-lane derivative, R34 to R39 from a review of the derivative's plan, in which its floorplan, grid, three-cycle pipeline and throughput were worked against its first routed trial, and R40 to R44 from the preparation of release 1.3, a metal-only ECO through release 1.2's spare cells.
+R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it, R33 from the first testbench runs of the six-lane derivative, R34 to R39 from a review of the derivative's plan, in which its floorplan, grid, three-cycle pipeline and throughput were worked against its first routed trial, R40 to R44 from the preparation of release 1.3, a metal-only ECO through release 1.2's spare cells, and R45 onward from a review of the fix of R42 for release 1.4, in which core and ring resets were worked through each phase of the ring handshake.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +234,53 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - medium
      - The integration notes (Supply) give the chip's share on each rail as the lesser of the two limits for releases 1.0, 1.1 and 1.2 and the derivative, each with the run that its figures come from. Release 1.3's share is the same as release 1.2's (run R018).
      - sign-off ``ir`` and the drop at clock-tree cells of runs R007, R012, R017 and R018
+   * - R45
+     - The fix as first written raised ``cmd_ack`` at the edge ``W`` that writes the answer and set ``answered`` one edge later. A core reset between ``W`` and ``W + 1`` cut the acknowledge to a pulse shorter than one ``clk`` period and left the flag clear. Where a ring edge fell inside that pulse, the ring side latched one ring period later while the rerun rewrote ``rsp_data``, as in release 1.3. A status read or a refused read raises its acknowledge 33 to 50 ns after the ring edge of its request, so no ring edge falls in the pulse at the specified clocks. A TABLE_READ that waits at the dispatch can, and its rerun is refused and answers 0 when ``mbist_en`` is high after the reset. A directed simulation of both ends of the handshake with a stand-in for the controller caught 200 such pulses with resets of 100 to 260 ns, and 58 latched answers had ``rsp_data`` changed inside the window, the closest 0.99 ns before the latching edge.
+     - low
+     - Release 1.4 raises the acknowledge at ``W + 1``, the edge that sets ``answered``, so every acknowledge that the ring side can see comes with the flag set. The same simulation then shows no change inside the window. A reset close to ``W + 1`` can set the flag without an acknowledge, and the answer written whole at ``W`` is then returned.
+     - review simulation only, because the bench's reads cannot put a ring edge inside the pulse; bench ``test=core_reset`` holds the outcome 1 ns either side of ``W + 1``
+   * - R46
+     - With ``clk`` stopped during a core reset, ``answered`` cannot see the request fall. If the ring side latches the answer, drops the request and raises its next read before ``clk`` runs again, the flag is still set when that read completes, its answer is never written, and the ring side latches the previous read's answer. In a directed simulation with ``clk`` stopped for 2 us from a reset after the ring side had seen the acknowledge of a read of address 0x011, the next read, of address 0x022, returned the answer of the first. Both resets together with ``clk`` stopped give the same result for the first read after them. Release 1.3 answers both reads correctly here, because it always writes the answer.
+     - medium
+     - Open. Without a clock nothing in the core domain sees the request, and telling a rerun from a new command without one would need a sequence bit carried with the command from the ring side, which the spares do not allow. The specification requires ``clk`` to run during a core reset from release 1.4 on.
+     - review simulation only; the bench never stops ``clk``
+   * - R47
+     - ``answered`` and ``u_req_free_sync`` have no reset, so they start unknown at power-up and hold whatever scan shifted into them. They clear at the third rising edge of ``clk`` with the request low. If ``clk`` starts only after the ring side has raised its first request, the flag can start set and stay set through that command, and the first read returns the power-up content of ``rsp_data``. A four-state directed simulation with ``clk`` started after the first request latched an unknown answer, where release 1.3 latches the right one.
+     - low
+     - Open. The specification asks for at least three ``clk`` cycles before the first ring command reaches the core at power-up and after scan, which holds whenever ``clk`` runs during the ring reset.
+     - review simulation; bench ``test=core_reset`` covers power-up with ``clk`` running
+   * - R48
+     - A core reset 130 ns after ``W`` of a status read, held for 2 us, with a table read queued behind it. The ring side latches the status answer and drops the request during the reset, then raises the table read's request before the core leaves reset. A flag cleared only through a synchronizer that the core reset holds, as in the rejected candidate, stays set, so the table read's answer is never written and the ring side latches the status answer again.
+     - medium
+     - The release 1.4 fix. ``u_req_free_sync`` is not cleared by the core reset, so ``answered`` clears three ``clk`` edges after the request falls, in reset too, and the table read writes its own answer.
+     - bench ``test=core_reset`` (long reset behind a read answer), which fails on the candidate
+   * - R49
+     - At power-up the ring side leaves reset first and a status read raises its request while the core is still in its first reset, with ``answered`` and the free synchronizer unknown. The candidate left the answer unknown.
+     - medium
+     - The release 1.4 fix. The request is low while ``ring_rst_n`` is asserted, so with ``clk`` running the flag is clear before the request rises, and the read returns the status of the sweep.
+     - bench ``test=core_reset`` (read at power-up), which compares every read-back bit with ``!==``
+   * - R50
+     - Both resets asserted 20 ns after ``W`` of a status read, ``ring_rst_n`` released first, and a new status read raised before ``rst_n`` is released. The ring reset drops the request and clears the read-back, and the new read must not find the flag set.
+     - medium
+     - The release 1.4 fix. The dropped request clears the flag during the core reset, and the new read returns the status of the sweep.
+     - bench ``test=core_reset`` (both resets behind a read answer)
+   * - R51
+     - A short core reset 1 ns before and after each edge from ``W - 2`` to ``W + 2`` of a status read, and 60 more from 0 to 295 ns after its request. In release 1.3 the rerun rewrites the held answer at ``E7`` whenever the reset comes after ``W``, and the probe sees 21 of 64 latched answers change inside the window.
+     - medium
+     - The release 1.4 fix. A reset before ``W + 1`` gives the rerun's answer, the status of the sweep, and a reset from ``W + 1`` on gives the answer written at ``W``, whether the ring side latches it from the first acknowledge or from the rerun's. A core reset while the command is executing is therefore unchanged from release 1.3.
+     - bench ``test=core_reset``, which predicts every answer from ``W + 1``; probe ``answer-capture`` on release 1.4, which must see no change inside the window
+   * - R52
+     - R42 and the erratum in the integration notes say that a TABLE_READ reads the same word again and is not affected. With ``mbist_en`` high after the reset, the rerun reaches the core after BIST has started, is refused and writes 0, so in releases 1.0 to 1.3 and ``bpe6`` a TABLE_READ can also return a mix of its word and 0.
+     - low
+     - The release 1.4 fix keeps the word written at ``W``. The specification names the case among the erratum's reads for the earlier releases, and the integration notes need the same change.
+     - review simulation (R45's, with the reset after ``W + 1``); the bench's refused reads are status reads only
+   * - R53
+     - ``cmd_req`` now feeds two synchronizers, and their outputs meet again at ``answered`` and the enable of ``rsp_data``, so a request edge can be resolved one cycle apart by the two copies. Where the free copy falls first, the flag clears while the state is still ``ACKNOWLEDGE``, and where it falls last, the flag is set once more for one edge after the state has left. A rising edge cannot matter, because the flag waits for ``ACKNOWLEDGE``.
+     - low
+     - No change. The request stays low for at least two ring periods between commands, far longer than the one cycle of difference, so either order leaves the flag clear before the next request.
+     - review simulation with the free copy one cycle behind at every edge: ``core_reset`` and ``ring`` pass and no answer changes inside the window. With the other copy one cycle behind, only the bench's cycle counts move.
+   * - R54
+     - A ring reset while a table read executes, then a new read. The abandoned command still writes ``rsp_data``, since the enable does not look at ``abandoned``, but raises no acknowledge, and ``answered`` is clear because the request fell.
+     - low
+     - The release 1.4 fix, unchanged from release 1.3. The new read writes its own answer, and the ring side has cleared the read-back anyway.
+     - review simulation; bench ``test=ring`` cuts a write, not a read, in its ring reset

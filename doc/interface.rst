@@ -566,10 +566,46 @@ Core reset (``rst_n`` alone)
   ``pt_in`` sampled at ``E3`` is the first word carried after the reset.
 - A ring command whose request is held across the reset is executed once after ``E2``, during the sweep.
   The core's held answer register has no reset.
-- If the ring side had already seen the command's acknowledge, the command still runs again and rewrites the held answer 50 to 58 ns after the reset is asserted, while the ring side may be latching that answer.
-  A STATUS_READ, or a read refused in BIST, can then return a mix of two answers in its frame's read-back bytes.
-  This is an erratum of every release (see Errata in the integration notes).
+  Which answer a read returns depends on the phase of the handshake that the reset meets (see Ring reads across a core reset).
 - The ring side is not affected.
+
+Ring reads across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 on, the core end of the handshake keeps a flag without reset, ``answered``, which marks the held answer as given for the request that is high.
+``W`` is the edge that writes a command's answer, the fifth rising edge of ``clk`` after its request rises for a STATUS_READ or a refused read, and later for a TABLE_READ that waits at the dispatch.
+The acknowledge rises at ``W + 1``, and the flag is set at the same edge.
+The flag is cleared at the third rising edge of ``clk`` after the request falls, also while the core is in reset.
+A command that runs again after the reset leaves the held answer alone while the flag is set.
+
+.. list-table:: Answer of a ring read that a core reset meets, release 1.4 on
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Phase at the assertion of ``rst_n``
+     - Answer
+   * - request raised, command not yet started
+     - The command runs after ``E2`` and answers then: a STATUS_READ the status of the sweep, a TABLE_READ its word.
+   * - command executing (before ``W + 1``)
+     - The command runs again after ``E2``, and the answer of that run is returned, as in the row above.
+   * - answer written, acknowledge high (from ``W + 1`` until the core sees the request fall)
+     - The answer written at ``W``. If the request is still high after the reset, the command runs again without writing the answer, and the ring side latches the same answer from the rerun's acknowledge.
+   * - request dropped while the core is in reset
+     - The answer written at ``W``, which the ring side latched before dropping the request. The command does not run again, and the next command writes its own answer.
+
+With ``mbist_en`` high through the reset, a command that runs again is refused and the refused flag is set.
+A read then answers 0 if the reset came before ``W + 1``, and keeps the answer written at ``W`` otherwise.
+A TABLE_WRITE or CLEAR that runs again has the same effect as its first run, because commands reach the core one at a time and no hit is accepted during the sweep.
+
+These outcomes need ``clk`` to run while ``rst_n`` is asserted.
+If ``clk`` is stopped while the ring side latches an answer, drops the request and raises its next one, the flag is still set when the next command completes, and a read then returns the answer of the command before it.
+The flag also starts unknown at power-up and after scan.
+``clk`` must therefore run for at least three cycles before the first ring command reaches the core, which holds whenever ``clk`` runs while ``ring_rst_n`` is asserted.
+
+Releases 1.0 to 1.3 and the derivative ``bpe6`` raise the acknowledge at ``W`` and write the answer again whenever the command runs again.
+If the ring side had already seen the acknowledge, the rerun rewrites the held answer 50 to 58 ns after the reset is asserted, while the ring side may be latching that answer.
+A STATUS_READ, a read refused in BIST, or a TABLE_READ whose rerun is refused because ``mbist_en`` is high after the reset can then return a mix of two answers in its frame's read-back bytes.
+This is an erratum of those releases (see Errata in the integration notes).
 
 Ring reset (``ring_rst_n`` alone)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,6 +621,7 @@ Ring reset (``ring_rst_n`` alone)
   The held command register has no reset and changes only while the handshake is idle.
   A command whose request was already seen by the core completes with the held data.
   If the request has fallen before the command completes, the core raises no acknowledge for it, and the ring side waits for the acknowledge to be low before its next request.
+- From release 1.4 on, the request that a ring reset drops also clears the core's ``answered`` flag (see Ring reads across a core reset), so the first read after a ring reset writes its own answer, also when both resets come together.
 - The core is not affected.
 
 Memory BIST
@@ -683,6 +720,7 @@ Release 1.0 clears ``*_BIST_EN`` at ``R1`` together with the accesses, so a macr
 - A ring command whose request is held across the reset reaches the core after ``E2``.
   With ``mbist_en`` low it is executed once during the sweep.
   With ``mbist_en`` high it arrives after BIST has started again, so it is refused, a read answers 0 and the refused flag is set.
+  From release 1.4 on, a read whose answer was written before the reset keeps that answer (see Ring reads across a core reset).
 - A hit or record offered in the first cycle after ``E2`` waits, because ``hit_ready`` and ``trk_ready`` stay low through the sweep or the new BIST, and is accepted in the first cycle in which they are high.
 
 Test mode
@@ -727,6 +765,8 @@ Where requests meet
      - the rest of the frame and the frames behind it without a gap are ignored, and from release 1.3 on they are not forwarded
    * - Ring commands during a core reset
      - held, then executed once after it, or refused if ``mbist_en`` is high through the reset
+   * - A core reset that meets a ring read
+     - from release 1.4 on, the answer of the run after the reset if the reset comes before the acknowledge edge ``W + 1``, and the answer written at ``W`` from then on (see Ring reads across a core reset)
    * - A core reset during BIST
      - the March stops, every SRAM is idle one cycle each side of the ``*_BIST_EN`` fall, and ``mbist_done`` and ``mbist_fail`` fall with the reset and then follow a new run
    * - A fifth ring command while four wait

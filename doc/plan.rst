@@ -482,6 +482,167 @@ The floorplan check counts the three used spares apart.
 Cluster ``c38`` then has no full mix left, and one register (``g_lane[0].u_lane.u_multiply.scaled[23]``) has its nearest full mix at 241.8 um, beyond its reach of 225.9 um.
 Every other register keeps a full mix within its reach.
 
+Release 1.4
+-----------
+
+Release 1.4 fixes the read-back across a core reset (R42) as a metal-only change of release 1.3's routed database.
+It is the first fix that takes spare flip-flops and gates, so R30 and R31 are used on the layout here for the first time.
+Its RTL is release 1.3's with three changes in the core end of the handshake (``bpe_ring_core``):
+
+- A second two-stage synchronizer of ``cmd_req`` (``u_req_free_sync``), whose reset is tied inactive, so that it still sees the request fall while the core is in reset.
+- A flag ``answered`` without reset, set in the acknowledge state and cleared whenever that copy of the request is low, in reset too. ``rsp_data`` is written only while ``answered`` is low, so a command that runs again after a core reset leaves the held answer alone.
+- ``cmd_ack`` rises one edge after the answer is written, together with ``answered``, rather than with the write. A core reset between the two edges then leaves the ring side no acknowledge to latch from (R45).
+
+Cones
+~~~~~
+
+The patched RTL is synthesized and compared with release 1.3's layout netlist as for release 1.3.
+Thirty-three registers change (``cmd_ack`` and the 32 bits of ``rsp_data``), and three are new (``answered`` and the two stages of the synchronizer).
+A cone for each ``rsp_data`` bit would take 64 gates, far more than the mix near the ring core holds, so ``scripts/eco_patch.py`` first searches the changed registers' common fan-in, twelve gate levels deep, for one net whose replacement serves many of them.
+It finds ``_00952_``, the inverted write enable (``nand2`` of the execute state and ``exec_done``).
+Of its four loads, two lead only to ``rsp_data`` (the root of the enable's buffer tree and one bit's ``a22oi``), and these move to a new net that carries ``!(enable && !answered)``, a ``nor2`` and an inverter.
+The other loads, which feed the state machine, keep the old net.
+A net behind the moved loads is never reused for the new cone, since it would close a loop.
+``cmd_ack`` takes a cone of three gates (``nor2b``, ``nand2``, ``o21ai``), and ``answered`` one of two (``o21ai`` and an inverter), which reuses the ``nor2b`` output (``state == ACKNOWLEDGE``).
+
+The cones are copied from the patched RTL's synthesis, and a gate outside the mix (here ``and2`` and ``nand2b``) is rewritten into gates of the mix by fixed rules, which the stage checks by simulating each rewritten net against the synthesis.
+This takes the place of a synthesis of each cone with every other cell excluded (Spare cells, Use), and gives the same cells here.
+Sign-off's equivalence check proves the rewired netlist equal to the patched RTL's synthesis, with the spares in place of the three new registers.
+
+Spares
+~~~~~~
+
+``scripts/metal_plan.py`` takes the free spare flip-flops nearest to the layout cells that the patch connects, then the cones' gates from the nearest cluster within reach that holds them.
+All gates come from cluster ``c00``, beside the ring core, and the flip-flops from ``c00`` (two) and ``c15``.
+From run R019:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Spare
+     - Cell
+     - Centre (um)
+     - Takes
+   * - ``spare_c00_001``
+     - ``sg13g2_sdfrbpq_1``
+     - 942.00, 871.29
+     - ``u_ring_core.answered``
+   * - ``spare_c00_000``
+     - ``sg13g2_sdfrbpq_1``
+     - 935.28, 882.63
+     - ``u_req_free_sync.meta``
+   * - ``spare_c15_000``
+     - ``sg13g2_sdfrbpq_1``
+     - 912.24, 1056.51
+     - ``u_req_free_sync.q``
+   * - ``spare_c00_041``, ``spare_c00_044``
+     - ``nor2``, ``inv``
+     - 935.04, 856.17 and 950.16, 852.39
+     - the new write enable of ``rsp_data``
+   * - ``spare_c00_019``, ``spare_c00_039``, ``spare_c00_017``
+     - ``nor2b``, ``nand2``, ``o21ai``
+     - 958.80, 882.63 to 944.88, 856.17
+     - ``cmd_ack``'s next state
+   * - ``spare_c00_016``, ``spare_c00_047``
+     - ``o21ai``, ``inv``
+     - 932.40, 871.29 and 938.16, 852.39
+     - ``answered``'s next state
+   * - ``spare_c00_045``
+     - ``inv``
+     - 962.64, 882.63
+     - the 1 on the three flip-flops' ``RESET_B``
+
+Every leg is under the reach cap of 300 um, so no repeater is needed.
+The longest are 224 um (the 1 to ``spare_c15_000``'s reset), 205 um (the synchronizer's output to ``answered``'s ``o21ai``) and 197 um (between the two stages of the synchronizer).
+The wire between the stages takes well under 1 ns of the 8.316 ns that the first stage has to settle.
+The three new registers have no reset, so their ``RESET_B`` pins are held inactive.
+The 1 comes from a spare inverter whose input is already on its tie-low net, as the mix provides (Spare cells).
+A spare tie-high cell has no connected pin in release 1.3's netlist, and the frozen check counted one that gained a pin as an added cell (``cells_added`` 1 in a trial), so the tie-high spares are left alone.
+
+Clock and reset of the used flip-flops (R31)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring core's registers hang on the ungated tree of ``clk``, so each used flip-flop takes the nearest leaf net of that tree (``clknet_leaf_<n>_clk``) that has fewer than eight sinks with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 14 14 14 14
+
+   * - Flip-flop
+     - Leaf net
+     - Sinks after
+     - Wire (um)
+     - Arrival, slow (ns)
+     - Leaf spread (ns)
+   * - ``spare_c00_001``
+     - ``clknet_leaf_116_clk``
+     - 8
+     - 70.3
+     - 2.657
+     - 0.001
+   * - ``spare_c00_000``
+     - ``clknet_leaf_107_clk``
+     - 8
+     - 93.4
+     - 2.633
+     - 0.001
+   * - ``spare_c15_000``
+     - ``clknet_leaf_147_clk``
+     - 7
+     - 147.0
+     - 2.723
+     - 0.001
+
+``answered``'s leaf also clocks ``cmd_ack`` and the request's own synchronizer.
+The arrivals come from the flow's extracted timing (``flow/report_leaves.tcl``), and the skew of ``clk`` over all its sinks is checked with the specification's 0.6 ns by our own skew script at sign-off.
+
+Scan (R30)
+~~~~~~~~~~
+
+The three flip-flops are stitched into the chain of ``clk`` that passes ``u_control.mbist_fail``, in the order ``answered``, ``meta``, ``q``, ahead of ``mbist_fail``.
+``answered``'s ``SCD`` takes the net that fed ``mbist_fail``'s (``net8739``), and ``mbist_fail``'s ``SCD`` moves to the second stage's output.
+The first stage of the synchronizer so feeds only its second stage, and no chain ends on it.
+Each takes the nearest scan-enable net with fewer than eight loads (``net9580``, ``net9395``, ``net9431``).
+The chains and the shift test's patterns are written again from the final netlist.
+
+The plan's rule renames each used spare (Spare cells, Use).
+The frozen check matches cells by instance name, so a renamed spare would stand for a removed cell and an added one, and every cell count must stay at 0.
+The stage therefore keeps the names, and the scan check takes the list of used spares (``--used``), as the floorplan check does, so that the used flip-flops must be on a chain and the others must stay off.
+We did not try a rename against the frozen check.
+
+Rewiring and size
+~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` applies the plan as in release 1.3, and confirms that every cell, fill included, has its place, orientation and master.
+The fix touches 33 nets, which bounds ``nets_rerouted``:
+
+- 11 new nets: the three flip-flops' outputs, seven gate outputs and the inverter's 1.
+- 3 leaf nets of ``clk``, each with a new sink.
+- 4 scan nets: the ``SCD`` net that fed ``mbist_fail`` and three scan enables.
+- 7 nets that gain a load or lose one: ``_00952_``, ``_24878_`` and ``_24879_`` (``cmd_ack``'s old D net), ``u_ring.cmd_req``, both state bits and the request's synchronized level.
+- 8 tie nets that lose a spare's input.
+
+The Metal1 layer check counts 19 of these nets, those whose Via1 cuts on Metal1 change, and the clock-tree check the three new sinks.
+All are listed under ``except`` with the reason that the fix rewired them.
+
+Timing
+~~~~~~
+
+From the flow's extracted timing (run R019), every touched pin meets setup and hold in each mode at both corners.
+The worst is hold at the fast corner on the second stage's ``D`` and ``SCD`` (0.157 and 0.155 ns), the short link between the stages.
+The new write enable has 4.481 ns of setup to spare at the slow corner, and ``cmd_ack`` 6.481 ns.
+The shift paths through the new links hold by 0.155 ns or more at the fast corner.
+``u_req_free_sync.meta`` takes ``cmd_req`` from ``ring_clk`` and has no hold check, as the request's own synchronizer.
+The flow's report gives a worst setup slack of 1.124 ns (slow) and a worst hold slack of 0.075 ns (fast) in ``func`` over the whole design.
+
+Spare cover after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check counts the 11 used spares apart from release 1.3's three.
+Cluster ``c00`` keeps none of its flip-flops, and ``c15`` loses one.
+The registers that then lose a full mix within their reach are given in the run record.
+
 Six-lane derivative
 -------------------
 
