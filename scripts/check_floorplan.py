@@ -699,7 +699,9 @@ def check_used_spares(check, design, masters, settings, clusters, used):
                 continue
             drivers = [component for component, _ in design["nets"].get(net, ())
                        if design["components"].get(component, ("",))[0] == tie_cell]
-            if figures["direction"] == "INPUT" and (net is None or drivers):
+            if figures["direction"] == "INPUT" and net is None:
+                idle.append(f"{pin} open")
+            elif figures["direction"] == "INPUT" and drivers:
                 idle.append(f"{pin} tied")
             elif figures["direction"] != "INPUT" and (net is None or len(design["nets"][net]) < 2):
                 idle.append(f"{pin} open")

@@ -166,3 +166,64 @@ def test_used_file_naming_no_spare_fails():
                        "--reach", CASES / "reach.txt", "--used", CASES / "used_unknown.txt")
     assert result.returncode == 1
     assert any("is named as used but is no spare of the DEF" in line for line in lines_of(result, "miss: ")), result.stdout
+
+
+# USED SPARE FLOPS AND CONSTANTS
+# In used_flop.def a fix took spare_c00_005 as a register behind lane 0's hist flop on chain 0, and
+# spare_c00_006, a nand2 with both inputs still tied low, for the 1 on its RESET_B.
+
+def run_used(design, used):
+    return run_check("--def", design, "--config", CASES / "bad_config.mk", "--spares", CASES / "spare.mk",
+                     "--reach", CASES / "reach.txt", "--used", used, "-v")
+
+
+def test_used_spare_flop_on_a_chain_passes():
+    result = run_used(CASES / "used_flop.def", CASES / "used_flop.txt")
+    passes = lines_of(result, "pass: ")
+    expected = [
+        "chain 0: 3 flops on clk",
+        "every scan flop in a chain, 7 spare flops (spare_*) not stitched",
+        "no spare flop in a chain",
+        "used spare spare_c00_005 (sg13g2_sdfrbpq_1) wired into the fix",
+        "spare_c00: 3 full mixes",
+    ]
+    for text in expected:
+        assert any(text in line for line in passes), f"no pass names '{text}':\n{result.stdout}"
+    words = ("spare", "register", "chain", "scan flop", "tie")
+    assert not [line for line in lines_of(result, "miss: ") if any(word in line for word in words)], result.stdout
+
+
+def test_stitched_spare_flop_not_named_as_used_fails():
+    result = run_used(CASES / "used_flop.def", CASES / "used_high.txt")
+    assert result.returncode == 1
+    misses = lines_of(result, "miss: ")
+    assert "1 spare flops are stitched into a chain, such as spare_c00_005" in misses, result.stdout
+    assert not any("scan flops are in no chain" in line for line in misses), result.stdout
+
+
+def test_used_spare_flop_off_the_chains_fails():
+    result = run_used(CASES / "spare_good.def", CASES / "used_loose.txt")
+    assert result.returncode == 1
+    misses = lines_of(result, "miss: ")
+    assert "1 of 17 scan flops are in no chain, such as spare_c00_005" in misses, result.stdout
+    assert not any("spare flops are stitched" in line for line in misses), result.stdout
+
+
+def test_used_spare_with_tied_inputs_gives_a_constant():
+    result = run_used(CASES / "used_flop.def", CASES / "used_flop.txt")
+    passes = lines_of(result, "pass: ")
+    assert "used spare spare_c00_006 (sg13g2_nand2_1) wired into the fix" in passes, result.stdout
+    assert "tie nets tie spares alone" in passes, result.stdout
+    assert not any("spare_c00_006" in line for line in lines_of(result, "miss: ")), result.stdout
+
+
+def test_used_spare_with_open_inputs_gives_no_constant(tmp_path):
+    text = (CASES / "used_flop.def").read_text()
+    tied = "( spare_c00_tie1 L_LO ) ( spare_c00_006 A ) ( spare_c00_006 B )"
+    assert tied in text
+    design = tmp_path / "open.def"
+    design.write_text(text.replace(tied, "( spare_c00_tie1 L_LO )"))
+    result = run_used(design, CASES / "used_flop.txt")
+    assert result.returncode == 1
+    misses = lines_of(result, "miss: ")
+    assert "used spare spare_c00_006 is not wired into the fix: A open, B open" in misses, result.stdout

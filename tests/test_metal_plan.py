@@ -72,6 +72,31 @@ def test_cone_that_two_clusters_cannot_hold_fails(tmp_path):
     assert "no cluster within 300 um of near_reg holds {'sg13g2_nand2_1': 3}" in result.stderr
 
 
+# SPARES OF AN EARLIER FIX
+# In earlier.def a fix already took spare_c00_001 and spare_c00_000 ahead of driver/B.
+
+def test_spares_of_an_earlier_fix_stay_taken(tmp_path):
+    result = run_plan("reconnect.txt", tmp_path, layout="earlier.def")
+    assert result.returncode == 0, result.stderr
+    assert "spares taken by an earlier fix: 2 (spare_c00_000, spare_c00_001)" in result.stdout.splitlines()
+    report = json.loads((tmp_path / "plan.json").read_text())
+    # spare_c00_000 lies nearer to far_reg than spare_c00_002
+    assert report["legs"][0]["repeaters"] == ["spare_c00_002", "spare_c01_000"]
+    assert [used["name"] for used in report["used"]] == ["spare_c00_002", "spare_c01_000"]
+    assert (tmp_path / "used.txt").read_text().splitlines() == [
+        "spare_c00_000 sg13g2_buf_2", "spare_c00_001 sg13g2_nand2_1",
+        "spare_c00_002 sg13g2_buf_2", "spare_c01_000 sg13g2_buf_2"]
+    plan = (tmp_path / "plan.txt").read_text()
+    assert "spare_c00_000" not in plan and "earlier_fix" not in plan
+
+
+def test_cone_whose_only_spare_an_earlier_fix_took_fails(tmp_path):
+    result = run_plan("cone_near.txt", tmp_path, layout="earlier.def")
+    assert result.returncode != 0
+    assert "no cluster within 300 um of near_reg holds {'sg13g2_nand2_1': 1}" in result.stderr
+    assert not (tmp_path / "used.txt").exists()
+
+
 # NEW REGISTERS
 # Three new registers near request_gate: u_sync.q takes u_sync.meta's output, u_core.seen a gate's.
 
