@@ -94,7 +94,7 @@ $(READBACK_STAMPS)/final.done: $(READBACK_STAMPS)/final.sum
 	$(call readback_timed,picture,cd $(READBACK_FLOW) && \
 		python3 $(abspath flow/picture_metal.py) --def $(READBACK_FLOW)/bpe_readback.def --lef $(PNR_LEFS) \
 		--plan $(READBACK_FLOW)/plan.json --run $(RUN) --commit $$(git -C $(CURDIR) rev-parse --short HEAD) \
-		--output $(READBACK_FLOW)/bpe_readback_fix.png > $(READBACK_FLOW)/picture.log 2>&1 \
+		--release 1.4 --start 1.3 --output $(READBACK_FLOW)/bpe_readback_fix.png > $(READBACK_FLOW)/picture.log 2>&1 \
 		|| { tail -n 20 $(READBACK_FLOW)/picture.log; exit 1; })
 	cat $(READBACK_TIMES)
 	touch $@
