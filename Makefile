@@ -236,6 +236,9 @@ function-readback: readback-src
 	signoff run $(READBACK_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_readback
 
 include tools/readback.mk
+
+# The hand-off's trace of unloaded pins lists apart the logic cells whose loads the fix moved away.
+views-1.4: export UNLOADED_START_NETLIST = $(READBACK_START_NETLIST)
 include tools/rtl_probe.mk
 
 # SIX-LANE DERIVATIVE bpe6

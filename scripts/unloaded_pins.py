@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -112,6 +113,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--spare-prefix", default="")
     parser.add_argument("--list", help="file for every open driver pin, one a line")
+    parser.add_argument("--start", default=os.environ.get("UNLOADED_START_NETLIST"),
+                        help="netlist that a metal-only fix started from; a logic cell whose loads the fix moved "
+                             "away is listed apart (default $UNLOADED_START_NETLIST)")
     arguments = parser.parse_args()
 
     try:
@@ -123,11 +127,25 @@ def main():
         if not netlist.instances:
             raise ValueError(f"{arguments.netlist} holds no instances")
         open_drivers = trace(netlist, masters)
+        started_open = None
+        if arguments.start:
+            start = read_netlist(arguments.start)
+            started_open = {(name, pin) for name, _, pin, _ in trace(start, masters)}
+            names = {instance.name for instance in start.instances}
     except (OSError, ValueError) as error:
         print(f"unloaded_pins: {error}", file=sys.stderr)
         return 1
 
+    # A fix leaves the old driver of a moved load in place, since no cell may be removed.
+    left = []
+    if started_open is not None:
+        left = [driver for driver in open_drivers if driver[0] in names and (driver[0], driver[2]) not in started_open
+                and not (arguments.spare_prefix and driver[0].lstrip("\\").startswith(arguments.spare_prefix))
+                and driver[1] not in blocks]
+        open_drivers = [driver for driver in open_drivers if driver not in left]
     groups = group(open_drivers, blocks, arguments.spare_prefix)
+    for name, master, pin, net in left:
+        groups.setdefault(("cells left by a fix", master), []).append((name.lstrip("\\"), master, pin, net))
     print(f"{len(netlist.instances)} instances, {len(open_drivers)} driver pins that drive no load")
     kinds = collections.Counter()
     for (kind, detail), pins in groups.items():
