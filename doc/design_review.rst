@@ -222,8 +222,8 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
    * - R42
      - A core reset in the acknowledge state, after the ring side's synchronizer has taken the acknowledge, lets the held request run again and rewrite ``rsp_data`` while the ring side may be latching it. The core leaves reset after ``E2``, sees the request at ``E4``, starts the command at ``E5`` and writes ``rsp_data`` at ``E7``, 6 to 7 ``clk`` periods (50 to 58 ns) after ``rst_n`` is asserted with the shortest pulse and later with longer ones. The ring side latches ``rsp_data`` into ``read_back`` one ring period after its synchronized acknowledge rises, which is up to 200 ns after the assertion, and drops the request only then. A STATUS_READ (whose answer gains the sweep bit and loses the discard count and open slots) or a read refused in BIST (answer 0) thus changes several bits at an edge that can fall in ``read_back``'s setup and hold window, so the read-back can be a mix of the two answers. A TABLE_READ reads the same word again and changes nothing. A simulation without delays shows only one of the two answers.
      - medium
-     - Open in every release, release 1.3 included. The candidate fix below needs three new registers and a new enable for the 32 bits of ``rsp_data``. The spares hold one flip-flop a mix, but release 1.3's stage does not yet clock, reset and stitch a spare flip-flop (R30, R31), so the fix is left to a later release. The candidate fix keeps an ``answered`` flag without reset in the core end of the handshake, set when the command completes with its request high and cleared once the request is seen low after the reset, and writes ``rsp_data`` only while the flag is clear. A command run again after the reset then leaves the held answer alone, while a command cut before its answer still writes it. Blocking the rerun instead deadlocks when the ring side never saw the acknowledge, and a wait counter after the reset changes the refusal timing that ``mbist_reset`` checks. The integration notes give the erratum and the rule that avoids it.
-     - ``make answer-capture``, which binds ``tests/rtl/answer_capture.sv`` into the ring end and reruns ``core_reset`` with 60 short core resets around a status read's acknowledge. It fails on release 1.3 with 21 of 64 latched answers changed inside the window, as close as 0.55 ns before the latching edge, and ``make answer-capture-candidate`` passes with the candidate fix. The bench itself accepts either answer, since it cannot see ``rsp_data``.
+     - Fixed in release 1.4, a metal-only change through three spare flip-flops and eight spare gates (R45 to R54 review the fix, and the plan gives it under Release 1.4). Open in releases 1.0 to 1.3 and in ``bpe6``, for which the integration notes give the erratum and the rule that avoids it. For release 1.3 the candidate fix below needs three new registers and a new enable for the 32 bits of ``rsp_data``. The spares hold one flip-flop a mix, but release 1.3's stage does not yet clock, reset and stitch a spare flip-flop (R30, R31), so the fix is left to a later release. The candidate fix keeps an ``answered`` flag without reset in the core end of the handshake, set when the command completes with its request high and cleared once the request is seen low after the reset, and writes ``rsp_data`` only while the flag is clear. A command run again after the reset then leaves the held answer alone, while a command cut before its answer still writes it. Blocking the rerun instead deadlocks when the ring side never saw the acknowledge, and a wait counter after the reset changes the refusal timing that ``mbist_reset`` checks. The integration notes give the erratum and the rule that avoids it.
+     - ``make answer-capture``, which binds ``tests/rtl/answer_capture.sv`` into the ring end and reruns ``core_reset`` with 60 short core resets around a status read's acknowledge. It fails on release 1.3 with 21 of 64 latched answers changed inside the window, as close as 0.55 ns before the latching edge, and ``make answer-capture-candidate`` passes with the candidate fix. ``make answer-capture-1.4`` passes on release 1.4 (79 answers, none changed in the window). From release 1.4 the bench's ``core_reset`` predicts every answer exactly and fails on release 1.3.
    * - R43
      - The specification said that a table command waits at most three cycles at the dispatch. Behind a full stream of hits at eight lanes, the hits accepted two edges before and at the edge at which the command becomes pending hold the next four dispatch edges, because the ingress learns of the command too late to hold back the second of them. The hit after them is held back, and the command takes the fifth edge, so it waits four cycles. At 6 and 7 lanes, where a hit takes three slots, the hits hold five edges and the command waits five cycles. A directed simulation of the RTL with 120 table writes behind a full stream gave waits of 3 and 4 cycles at eight lanes and of 3 to 5 at six.
      - low
@@ -272,7 +272,7 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
    * - R52
      - R42 and the erratum in the integration notes say that a TABLE_READ reads the same word again and is not affected. With ``mbist_en`` high after the reset, the rerun reaches the core after BIST has started, is refused and writes 0, so in releases 1.0 to 1.3 and ``bpe6`` a TABLE_READ can also return a mix of its word and 0.
      - low
-     - The release 1.4 fix keeps the word written at ``W``. The specification names the case among the erratum's reads for the earlier releases, and the integration notes need the same change.
+     - The release 1.4 fix keeps the word written at ``W``. The specification and the integration notes name the case among the erratum's reads for the earlier releases.
      - review simulation (R45's, with the reset after ``W + 1``); the bench's refused reads are status reads only
    * - R53
      - ``cmd_req`` now feeds two synchronizers, and their outputs meet again at ``answered`` and the enable of ``rsp_data``, so a request edge can be resolved one cycle apart by the two copies. Where the free copy falls first, the flag clears while the state is still ``ACKNOWLEDGE``, and where it falls last, the flag is set once more for one edge after the state has left. A rising edge cannot matter, because the flag waits for ``ACKNOWLEDGE``.

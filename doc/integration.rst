@@ -7,8 +7,8 @@ These notes list what the chip team needs beyond the interface specification.
 Views
 -----
 
-``make views`` writes the views of the newest signed-off release, release 1.3, to ``build/views/1.3``.
-``make views-1.0`` to ``make views-1.3`` write those of each release to ``build/views/RELEASE``, and ``make signoff`` judges all four releases.
+``make views`` writes the views of the newest signed-off release, release 1.4, to ``build/views/1.4``.
+``make views-1.0`` to ``make views-1.4`` write those of each release to ``build/views/RELEASE``, and ``make signoff`` judges all five releases.
 The six-lane derivative ``bpe6`` has views of its own, which ``make views-bpe6`` writes to ``build/views/bpe6`` (see Six-lane derivative below).
 
 .. list-table::
@@ -29,6 +29,9 @@ The six-lane derivative ``bpe6`` has views of its own, which ``make views-bpe6``
    * - 1.3
      - 1.2 with the ring's forwarding after a ring reset fixed in metal alone (finding R40), through three spare buffers, with every cell of 1.2 and its fill where they were
      - ``build/views/1.3``
+   * - 1.4
+     - 1.3 with the read-back across a core reset fixed in metal alone (finding R42), through three spare flip-flops and eight spare gates, with every cell of 1.3 and its fill where they were
+     - ``build/views/1.4``
 
 Each release's views replace those of the release before it one for one.
 The file names below are those of every release's folder.
@@ -133,6 +136,7 @@ The same 1808 pin names were given by ``report_parasitic_annotation -report_unan
      -
 
 In release 1.3 the outputs of the three used spare buffers drive the fix's nets, so every read counts 1805 pins: 1677 spare outputs and the same 128 histogram pins.
+In release 1.4 eleven more spare outputs drive nets, so every read counts 1794 pins: 1666 spare outputs and the 128 histogram pins.
 
 No standard cell outside the spares has an output that drives nothing.
 The script exits with 2 if one does, and with 1 on a netlist or LEF file that it cannot read.
@@ -144,6 +148,7 @@ They are not among the 1808, since the SPEF carries the capacitance of their pin
 The 70 spare flip-flops of release 1.2 have their clocks tied low, so ``check_setup`` lists them as unclocked.
 The read-back allows exactly those, by their prefix ``spare_``, and fails on any other unclocked register.
 The spares are described in the plan (Spare cells), and timing runs at the chip level should expect the same 70 unclocked registers, in release 1.3 too, whose fix uses no spare flip-flop.
+Release 1.4 clocks three of them from leaf nets of ``clk`` and stitches them into a scan chain, so it has 67 unclocked registers.
 The GDS is not read back, since OpenROAD has no GDS reader, and only its header record is checked.
 The report lists each view with what was found, and the logs of the sessions are kept in ``read_views`` beside it.
 
@@ -571,12 +576,16 @@ Release 1.3 holds ``ring_out_valid`` low for the ignored bytes and needs no such
 Read-back across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In every release, release 1.3 and the derivative included, a core reset that meets a ring command's acknowledge can corrupt the answer that the frame carries back.
-The core runs the held command again after the reset and rewrites its held answer while the ring side may be latching it, so the read-back bytes of a STATUS_READ, or of a read refused in BIST, can mix the bits of two answers.
-A TABLE_READ returns the same word both times and is not affected.
-
-The chip must not assert a chip's ``rst_n`` while a ring read addressed to it is in flight, or it must treat the answer of such a read as void and read again after the reset.
+In releases 1.0 to 1.3 and the derivative ``bpe6``, a core reset that meets a ring command's acknowledge can corrupt the answer that the frame carries back (R42).
+The core runs the held command again after the reset and rewrites its held answer while the ring side may be latching it, so the read-back bytes of a STATUS_READ, of a read refused in BIST, or of a TABLE_READ whose rerun is refused because ``mbist_en`` is high after the reset can mix the bits of two answers.
+With these releases the chip must not assert a chip's ``rst_n`` while a ring read addressed to it is in flight, or it must treat the answer of such a read as void and read again after the reset.
 A read is in flight from the frame that carries it to the frame that returns its answer (The ring, in the interface specification).
+
+Release 1.4 fixes R42.
+A read that a core reset meets returns one whole answer, which the interface specification (Ring reads across a core reset) gives for each phase of the handshake.
+It needs ``clk`` to run while ``rst_n`` is asserted, and for at least three cycles before the first ring command reaches the core after power-up or scan (R46, R47).
+If the chip stops ``clk`` during a core reset while a ring read is in flight, release 1.4 can return the previous read's answer for the next read, where releases 1.0 to 1.3 answer correctly in that case.
+A chip that gates ``clk`` during resets must therefore keep the rule of the earlier releases for release 1.4 too.
 
 BIST requested behind a closing word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

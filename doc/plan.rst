@@ -630,9 +630,9 @@ Timing
 ~~~~~~
 
 From the flow's extracted timing (run R019), every touched pin meets setup and hold in each mode at both corners.
-The worst is hold at the fast corner on the second stage's ``D`` and ``SCD`` (0.157 and 0.155 ns), the short link between the stages.
-The new write enable has 4.481 ns of setup to spare at the slow corner, and ``cmd_ack`` 6.481 ns.
-The shift paths through the new links hold by 0.155 ns or more at the fast corner.
+The worst is hold at the fast corner on the second stage's ``D`` and ``SCD`` (0.156 and 0.154 ns), the link between the stages.
+The new write enable has 4.478 ns of setup to spare at the slow corner, and ``cmd_ack`` 6.454 ns.
+The shift paths through the new links hold by 0.154 ns or more at the fast corner.
 ``u_req_free_sync.meta`` takes ``cmd_req`` from ``ring_clk`` and has no hold check, as the request's own synchronizer.
 The flow's report gives a worst setup slack of 1.124 ns (slow) and a worst hold slack of 0.075 ns (fast) in ``func`` over the whole design.
 
