@@ -136,7 +136,7 @@ The same 1808 pin names were given by ``report_parasitic_annotation -report_unan
      -
 
 In release 1.3 the outputs of the three used spare buffers drive the fix's nets, so every read counts 1805 pins: 1677 spare outputs and the same 128 histogram pins.
-In release 1.4 eleven more spare outputs drive nets, so every read counts 1794 pins: 1666 spare outputs and the 128 histogram pins.
+In release 1.4 eleven more spare outputs drive nets, and the fix leaves the old next-state gate of ``cmd_ack`` (``_50053_``) without a load, since no cell may be removed, so every read counts 1796 pins: 1667 spare outputs, the 128 histogram pins and that gate, which the trace lists apart as a cell left by a fix.
 
 No standard cell outside the spares has an output that drives nothing.
 The script exits with 2 if one does, and with 1 on a netlist or LEF file that it cannot read.
@@ -328,6 +328,11 @@ The shares below are rounded down to 0.1 mV and hold with the block drawing 1.25
      - 9.5 / 9.1 mV (0.88% / 0.84%)
    * - 1.3
      - R018
+     - 5.31 / 5.61 mV
+     - 5.31 / 5.61 mV
+     - 9.5 / 9.1 mV (0.88% / 0.84%)
+   * - 1.4
+     - R019
      - 5.31 / 5.61 mV
      - 5.31 / 5.61 mV
      - 9.5 / 9.1 mV (0.88% / 0.84%)

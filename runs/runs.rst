@@ -179,3 +179,12 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 777,155 (release 1.3, no cell changed)
      - ``r018_release_1_3.rst``
+   * - R019
+     - release 1.4 from a clean checkout: releases 1.0 to 1.4 and the derivative to GDS, the whole sign-off runs (PASS but release 1.4's planted fault, which did not apply; PASS after its fix), ``--release`` on release 1.4, its views and read-back, own scripts
+     - +1.129 (slow), +3.290 (fast), release 1.4
+     - 0
+     - +0.078 (fast), release 1.4
+     - 0
+     - 0 router, 0 deck
+     - 777,155 (release 1.4, no cell changed)
+     - ``r019_release_1_4.rst``

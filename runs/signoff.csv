@@ -63,6 +63,22 @@ bpe_metal,setup_slack_ns,1.12885
 bpe_metal,synth_cells,32212
 bpe_metal,timed_endpoints,54285
 bpe_metal,wire_length_um,2.59206e+06
+bpe_readback,bench_track_cycles,1088
+bpe_readback,bench_virus_end_ns,90653
+bpe_readback,bench_virus_start_ns,27037
+bpe_readback,cell_area_um2,777155
+bpe_readback,core_area_um2,3.56308e+06
+bpe_readback,die_area_um2,3.6452e+06
+bpe_readback,excepted_endpoints,4024
+bpe_readback,exceptions,15
+bpe_readback,hold_slack_ns,0.077792
+bpe_readback,max_delays_ns,48.316
+bpe_readback,period_ns,8.316
+bpe_readback,power_mw,93.1436
+bpe_readback,setup_slack_ns,1.12885
+bpe_readback,synth_cells,32116
+bpe_readback,timed_endpoints,54306
+bpe_readback,wire_length_um,2.59367e+06
 bpe_spare,bench_track_cycles,1088
 bpe_spare,bench_virus_end_ns,90653
 bpe_spare,bench_virus_start_ns,27037

@@ -12,6 +12,69 @@ Both come from run R007 (release 1.0).
 Release 1.1 adds 71 cells to that layout and moves none, so it looks the same at this scale; `doc/eco_region.png` (run R009) shows the patched cells beside lane 5's BIST pin registers.
 Release 1.2 adds spare cells in free sites of 1.1's layout, and `doc/spare_clusters.png` (run R012) shows their clusters over it.
 Release 1.3 rewires three of those spares and changes no cell, and `doc/metal_fix.png` (run R018) shows its rerouted nets.
+Release 1.4 rewires 11 more, three flip-flops among them, and `doc/readback_fix.png` (run R019) shows its rerouted nets.
+
+## Release 1.4
+
+Release 1.4 is commit ce8e910, judged by run R019 from a clean checkout (`runs/r019_release_1_4.rst`).
+It fixes review finding R42 as a metal-only change of release 1.3: a core reset that met a ring read's acknowledge let the command run again and rewrite the held answer while the ring side could be latching it, so a read could return a mix of two answers.
+The core end of the handshake now keeps an `answered` flag without reset, fed by a second synchronizer of the request that the core reset does not clear, writes the held answer only while the flag is clear, and raises the acknowledge together with the flag, one edge after the write (`eco/readback/rtl.patch`).
+The specification gives the answer of a read that a core reset meets at each phase of the handshake (`doc/interface.rst`, Ring reads across a core reset).
+Release 1.3's RTL, constraints, scripts and sign-off configuration are unchanged, and `make signoff` rebuilds and signs off every release.
+
+- The patched RTL is synthesized, and `scripts/eco_patch.py` finds 33 changed registers (`cmd_ack` and the 32 bits of `rsp_data`) and three new ones. Rather than a cone for each bit of `rsp_data`, it replaces the write enable's net at the two loads that lead only to `rsp_data`, and copies the cones of `cmd_ack` and the new registers with gates outside the spare mix rewritten into it (`doc/plan.rst`, Release 1.4).
+- `scripts/metal_plan.py` maps the patch onto 11 spares near the ring core: three flip-flops (`spare_c00_001` for `answered`, `spare_c00_000` and `spare_c15_000` for the synchronizer), seven gates of cluster `c00` and one inverter whose input stays on its tie net to hold the flip-flops' `RESET_B` high. Every leg is under 300 um, so no repeater is needed.
+- Each used flip-flop is clocked from the nearest leaf net of `clk`'s ungated tree that has fewer than eight sinks with it (`clknet_leaf_116_clk`, `107`, `147`), and the three are stitched into the chain of `clk` ahead of `u_control.mbist_fail` (R30, R31). The spares keep their names, and the scan and floorplan checks take the list of used spares.
+- No cell is added, removed, moved or resized, and fill stays. The fix touches 33 nets. `signoff/bpe_readback.toml` lists under `[frozen]` `except` the 19 nets whose Via1 cuts on Metal1 change and the three flip-flops as new clock sinks.
+- The testbench of 1.4 (`eco/readback/tb.patch`) predicts every answer of `core_reset` exactly, from the edge that raises the acknowledge, and adds a read at power-up, a long core reset behind a read, both resets together and short resets around the write edge. On release 1.3's RTL the run `core_reset` fails and the other eleven pass. `make answer-capture-1.4` passes (79 answers latched, none changed inside the window), and `make answer-capture` still fails on release 1.3.
+
+![Release 1.4's rewired nets and spares](doc/readback_fix.png)
+
+The picture (run R019) shows the rerouted nets by layer over the cells, with the 11 used spares and release 1.3's rewired cells.
+
+`make -j3 -k signoff` gave, with every layout step on 5 threads,
+
+    SIGNOFF PASS bpe6: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bpe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bpe_eco: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS bpe_spare: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS bpe_metal: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF FAIL bpe_readback (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record
+
+with releases 1.0 to 1.3 and the derivative held to their recorded figures.
+Release 1.4 failed only because its planted fault patched release 1.0's RTL and did not apply. With the fault rewritten to patch release 1.4's RTL patch (commit e7eac51), its sign-off ran again on the same layout and gave `SIGNOFF PASS bpe_readback: 31 passed; not applicable: rebuilt, levels, record`, and its 16 figures went into `runs/signoff.csv`.
+`signoff run signoff/bpe_readback.toml --release` was started after it and had not ended when this was written.
+Our own scripts passed on all six: scan chains (release 1.4 with its three used spare flip-flops on a chain and the other 67 off), scan shift, four-state and BIST netlist simulations, the floorplan check with the used spares counted apart, drop at clock-tree cells, skew, and on release 1.4 the probe of R42.
+`make views-1.4` built release 1.4's hand-off and read it back against its final database, after a fix of the trace of unloaded pins (commit ce8e910, which is release 1.4).
+The figures of release 1.4 against release 1.3 (both from R019):
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| setup, func and mbist, slow / fast | +1.129 / +3.291 ns | +1.129 / +3.290 ns |
+| setup, shift, slow / fast | +15.72 / +20.70 ns | +15.72 / +20.70 ns |
+| hold, every mode, slow / fast | +0.231 / +0.078 ns | +0.231 / +0.078 ns |
+| static IR drop, worst rail, at the virus's power | 0.52% (93.12 mW) | 0.52% (93.14 mW) |
+| IR drop at clock-tree cells, VDD / VSS, own script | 5.31 / 5.61 mV | 5.31 / 5.61 mV |
+| clock skew, clk, slow / typical / fast, own script | 0.281 / 0.182 / 0.129 ns | 0.305 / 0.187 / 0.129 ns |
+| placed cells, standard-cell area | 42,544, 777,155 um2 | 42,544, 777,155 um2 |
+| fix: cells added, removed, moved, resized (goals exactly 0) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| fix: nets rerouted | 8 (goal at most 8) | 33 (goal at most 33) |
+| fix: spares used | 3 buffers | 3 flip-flops, 7 gates and an inverter as a 1 |
+| touched paths, worst setup slow / hold fast | +56.98 / +0.614 ns | +4.478 / +0.154 ns (write enable; second synchronizer stage's scan input) |
+| DRC and LVS | clean | clean |
+| testbench mutants, all / control | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 |
+| testbench coverage, lines / branches | 98.9% / 98.0% | 98.9% / 98.0% |
+
+The skew of `clk` at the slow corner rose by 24 ps to 0.305 ns, within the specification's 0.6 ns: the latest sink is now `spare_c15_000`, the synchronizer's second stage, 147 um of wire from its leaf buffer.
+
+Closed by release 1.4: R42 at eight lanes, R30 and R31 (a spare flip-flop clocked, reset and on a chain in metal), the specification of a read across a core reset, and the heading of `signoff/bpe_metal.toml`'s `[frozen]` table.
+Open at release 1.4:
+
+- R46: release 1.4 needs `clk` to run during a core reset. With `clk` stopped while the ring side latches an answer and raises its next read, that read returns the previous answer, where release 1.3 answers it correctly. R47: the new flags start unknown at power-up and after scan, and need three `clk` cycles before the first ring command. Both are in the specification and the integration notes, and neither is checked by the bench, which never stops `clk`.
+- Releases 1.0 to 1.3 keep R42, and releases 1.0 to 1.2 keep R40. The integration notes give both errata and their rules. The derivative keeps both, and its own metal-only release is the next one.
+- The fix empties cluster `c00` of its spare flip-flops and takes one of `c15`, so 337 registers now have their nearest full mix beyond their reach. A later fix near the ring core will have to reach further or split its cones.
+- A spare tie-high cell has no connected pin in the start netlist, and the frozen check counted one that gained a pin as an added cell, so the fix takes its 1 from a spare inverter instead. A rename of the used spares, which the plan's rule asks for, was not tried against the frozen check.
+- The `--release` run of release 1.4 had not ended when this was written. It skips the kit's extra DRC rules, which `make signoff` ran, and no run checked density. There are still no `[[rebuilt]]` entries, and the read-back compares no GDS, Liberty delay or SPEF value.
 
 ## Release 1.3
 
@@ -119,7 +182,7 @@ Open at the derivative's release:
 - The outer lanes (0, 2, 3 and 5) sit 250 to 330 um toward the die's centre from their tables (R35). Timing has 1.1 ns to spare.
 - The static drop (0.75%) is higher than at 8 lanes, at the pass-through stages between the north taps. At 1.25 times the power the chip's own drop to the taps must stay within 11.5 mV (1.06%) on VDD and 6.8 mV (0.63%) on VSS, where the pass-through's clock gate and the 1.5% limit at clock-tree cells set it (R44, `doc/integration.rst`, Supply).
 - The derivative forwards the bytes that it ignores after a ring reset released inside a frame, so the next chip can execute them (R40). This is an erratum of the derivative, with a rule for releasing the ring reset (`doc/integration.rst`, Errata). Release 1.3 fixes it at eight lanes, and the derivative's own metal-only release is still to come.
-- A core reset that meets a ring read's acknowledge can corrupt the read's answer (R42), in every release. `make answer-capture` shows it and fails.
+- A core reset that meets a ring read's acknowledge can corrupt the read's answer (R42), as in releases 1.0 to 1.3. Release 1.4 fixes it at eight lanes, and the derivative's own metal-only release, with R40's fix too, is the next one. `make answer-capture` shows the fault on release 1.3 and fails.
 - The kit's SRAM models take no fault and make neither pin check of the testbench's models, so the fault runs and pin checks rest on our models.
 - The read-back compares no GDS, Liberty delay or SPEF value with the database, and no `[[rebuilt]]` entry compares the views with committed copies.
 - The spare plan's least reach margin is 0.8 um (`g_lane[4].u_lane.table_word[25]`).
@@ -257,17 +320,18 @@ The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1, 1.2 and 1.3 (lock, design, bench), synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for the six-lane derivative (its sources and testbench, also with the kit's SRAM models, placement, equivalence, early sign-off and floorplan check) |
+| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 to 1.4 (lock, design, bench), the probe of R42 on release 1.4, synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for the six-lane derivative (its sources and testbench, also with the kit's SRAM models, placement, equivalence, early sign-off and floorplan check) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
-| `make signoff RUN=name` | for releases 1.0, 1.1, 1.2 and 1.3 and the six-lane derivative, one target each (`signoff-1.0` to `signoff-1.3`, `signoff-bpe6`, which `make -j3 -k signoff` runs side by side): the layout to GDS, the whole sign-off run, the netlist simulations (for release 1.3 and the derivative with a stuck cell in each SRAM), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records release 1.3's figures, while the three earlier releases and the derivative are held to theirs. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
+| `make signoff RUN=name` | for releases 1.0 to 1.4 and the six-lane derivative, one target each (`signoff-1.0` to `signoff-1.4`, `signoff-bpe6`, which `make -j3 -k signoff` runs side by side; on a machine of 15 threads give the layout steps 5 threads each, `PNR_CORES=5 ECO_THREADS=5 SPARE_THREADS=5 METAL_THREADS=5 READBACK_THREADS=5`, which gave release 1.0's DEF unchanged from 8 threads): the layout to GDS, the whole sign-off run, the netlist simulations (for releases 1.3 and 1.4 and the derivative with a stuck cell in each SRAM), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`, and for release 1.4 the probe of R42; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records release 1.4's figures, while the four earlier releases and the derivative are held to theirs. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
 | `make eco-src`, `eco-synth`, `eco-layout`, `eco-final` | release 1.1: the patched copies of RTL and testbench in `build/eco/src`, their synthesis, the patch placed and routed into release 1.0's final database, and the flow's final steps on it (`tools/eco.mk`) |
 | `make spare-src`, `spare-layout`, `spare-final` | release 1.2: the patched testbench in `build/spare/src`, the spare plan and its cells placed and tied in release 1.1's final database, and the flow's final steps on it (`tools/spare.mk`) |
 | `make metal-src`, `metal-synth`, `metal-layout`, `metal-final` | release 1.3: the patched copies in `build/metal/src`, their synthesis, the patch mapped onto spares and rewired in release 1.2's final database, and the flow's final report and GDS merge on it (`tools/metal.mk`) |
-| `make answer-capture`, `answer-capture-candidate` | the probe of the held answer in the ring side's read-back window (R42) on release 1.3, which fails while R42 is open, and on a copy with R42's candidate fix, which passes |
+| `make readback-src`, `readback-synth`, `readback-layout`, `readback-final` | release 1.4: the patched copies in `build/readback/src`, their synthesis, the patch mapped onto spare flip-flops and gates and rewired in release 1.3's final database, and the flow's final report and GDS merge on it (`tools/readback.mk`) |
+| `make answer-capture`, `answer-capture-candidate`, `answer-capture-1.4` | the probe of the held answer in the ring side's read-back window (R42) on release 1.3, which fails there, on a copy with R42's rejected candidate fix, and on release 1.4, which must pass |
 | `make bpe6-src`, `bpe6-synth`, `bpe6-place`, `bpe6-final`, `bpe6-spare` | the six-lane derivative: its patched copies in `build/bpe6/src`, synthesis, the flow of release 1.0 with `flow/bpe6.mk` in `build/bpe6/flow`, and its spare cells in `build/bpe6/spare` |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make views` | the hand-off of the newest signed-off release, 1.3, in `build/views/1.3`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
-| `make views-1.0`, `views-1.1`, `views-1.2`, `views-1.3` | the hand-off of one release in `build/views/RELEASE` |
+| `make views` | the hand-off of the newest signed-off release, 1.4, in `build/views/1.4`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
+| `make views-1.0` to `views-1.4` | the hand-off of one release in `build/views/RELEASE` |
 | `make views-bpe6` | the six-lane derivative's hand-off in `build/views/bpe6`, as release 1.2's, with the BIST runs of a stuck cell in each of its 12 SRAMs |
 | `make function-bpe6-kit` | the derivative's bench with the kit's own SRAM models in place of the testbench's (`eco/bpe6/README.rst`) |
 
@@ -284,12 +348,12 @@ Build results go to `build/`, which may be a link to a folder elsewhere.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for chip integration |
 | `rtl/` | the RTL of release 1.0, one module per file (`rtl/files.f`), locked |
-| `eco/` | release 1.1's changes to the RTL and the testbench, in `eco/spare/` release 1.2's to the testbench, in `eco/metal/` release 1.3's to both, and in `eco/bpe6/` the six-lane derivative's to both with its testbench notes, as patches that `make eco-src`, `make spare-src`, `make metal-src` and `make bpe6-src` apply to copies |
+| `eco/` | release 1.1's changes to the RTL and the testbench, in `eco/spare/` release 1.2's to the testbench, in `eco/metal/` release 1.3's to both, in `eco/readback/` release 1.4's to both, and in `eco/bpe6/` the six-lane derivative's to both with its testbench notes, as patches that `make eco-src`, `make spare-src`, `make metal-src`, `make readback-src` and `make bpe6-src` apply to copies |
 | `tb/` | the self-checking testbench of the top level and its SRAM models (`tb/README.rst`) |
 | `model/` | the Python reference model and the generator of the testbench's replay cases (`--lanes 6` for the derivative's, in `tests/cases/bpe6`) |
 | `tests/` | model tests, the tests of the floorplan, scan, ECO patch and moved-cell scripts, netlist simulations, the RTL probe of R42 (`tests/rtl`), the cases they read, and the faults that sign-off plants (`tests/faults`) |
 | `constraints/` | constraints for the modes func, mbist and shift |
 | `flow/` | flow settings (`config.mk`, the derivative's `bpe6.mk`, the stage timing's `timing.mk`), floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, spare-cell, metal-only ECO, picture and hand-off scripts |
-| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) and 1.3 (`bpe_metal.toml`) and of the six-lane derivative (`bpe6.toml`), and the specification's limits (`bpe.limits.toml`, `bpe6.limits.toml`) |
+| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) 1.3 (`bpe_metal.toml`) and 1.4 (`bpe_readback.toml`) and of the six-lane derivative (`bpe6.toml`), and the specification's limits (`bpe.limits.toml`, `bpe6.limits.toml`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | make includes, scripts and notes for the synthesis, place-and-route, simulation and equivalence tools |
