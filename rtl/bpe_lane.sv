@@ -513,10 +513,12 @@ module bpe_lane #(
       hist_wr_men |-> $past(l0_hist != HIST_NONE, 8);
   endproperty
 
-  // A read that meets a write of the same bin in one edge must take the forwarded count.
+  // A read that meets a write of the same bin in one edge must take the forwarded count. A reset at
+  // the edge of the read or the one after it drops the count, so the check needs the reset high at both.
   property collision_forwarded;
     @(posedge clk) disable iff (!rst_n)
-      $past(hist_rd_men && hist_wr_men && (hist_rd_addr == hist_wr_addr), 2) |-> c_from_write || c_from_second || c_from_third;
+      $past(hist_rd_men && hist_wr_men && (hist_rd_addr == hist_wr_addr), 2) && $past(rst_n, 2) && $past(rst_n, 1)
+        |-> c_from_write || c_from_second || c_from_third;
   endproperty
 
   property table_port_single;
