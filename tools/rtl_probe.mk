@@ -32,3 +32,25 @@ answer-capture-candidate: metal-src
 	patch -d $(PROBE_CANDIDATE_SRC) -p1 --quiet --no-backup-if-mismatch < tests/rtl/r42_candidate.patch
 	sed -i 's|"$(METAL_SRC)/|"$(PROBE_CANDIDATE_SRC)/|g' $(PROBE_CANDIDATE_SRC)/design.json
 	$(MAKE) --no-print-directory answer-capture PROBE_SRC=$(PROBE_CANDIDATE_SRC) PROBE_DIR=$(PROBE_DIR)_candidate/probe
+
+# SHORT CORE RESET AT EIGHT LANES
+# The derivative's release 1.1 runs short_reset in its own bench. At eight lanes the run is
+# tests/rtl/short_reset.patch on a copy of release 1.4's sources, run by the simulator alone,
+# since release 1.4's bench and run list stay as released.
+SHORT_RESET_DIR = build/probe_short_reset
+SHORT_RESET_SRC = $(SHORT_RESET_DIR)/src
+
+.PHONY: short-reset
+short-reset: readback-src
+	rm -rf $(SHORT_RESET_DIR)
+	mkdir -p $(SHORT_RESET_DIR)
+	cp -r $(READBACK_SRC) $(SHORT_RESET_SRC)
+	patch -d $(SHORT_RESET_SRC) -p1 --quiet --no-backup-if-mismatch < tests/rtl/short_reset.patch
+	sed -i 's|"$(READBACK_SRC)/|"$(SHORT_RESET_SRC)/|g' $(SHORT_RESET_SRC)/design.json
+	poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 --seed 1 -I$(SHORT_RESET_SRC)/tb -I$(SHORT_RESET_SRC)/rtl \
+		$(SHORT_RESET_SRC)/tb/models/*.sv $(NETSIM_CELLS) \
+		$$(python3 -c "import json; print(' '.join(json.load(open('$(SHORT_RESET_SRC)/design.json'))['files']))") \
+		$(SHORT_RESET_SRC)/tb/bpe_tb.sv --top bpe_tb +test=short_reset +period_ns=8.316 \
+		> $(SHORT_RESET_DIR)/short_reset.log 2>&1 || { tail -n 20 $(SHORT_RESET_DIR)/short_reset.log; exit 1; }
+	grep -E '^(bpe_tb|BENCH)' $(SHORT_RESET_DIR)/short_reset.log | tail -n 4
+	grep -q '^BENCH PASS' $(SHORT_RESET_DIR)/short_reset.log || { echo "short_reset: the run did not pass"; exit 1; }
