@@ -14,9 +14,10 @@ include tools/netlist_sim.mk
 .PHONY: check test-model function function-eco early check-floorplan signoff python-modules ir-clock ir-maps skew clean views
 
 # CI
-check: test-model function function-eco function-spare function-metal function-readback answer-capture-1.4 place equiv \
-	early check-floorplan \
-	function-bpe6 function-bpe6-kit bpe6-place bpe6-equiv bpe6-early bpe6-check-floorplan
+check: test-model function function-eco function-spare function-metal function-readback answer-capture-1.4 short-reset \
+	place equiv early check-floorplan \
+	function-bpe6 function-bpe6-kit bpe6-place bpe6-equiv bpe6-early bpe6-check-floorplan \
+	function-bpe6-ring function-bpe6-ring-kit bpe6-ring-place bpe6-ring-equiv bpe6-ring-early bpe6-ring-check-floorplan
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -40,7 +41,7 @@ check-floorplan: place
 # SIGN-OFF
 # Release 1.0, its ECO release 1.1, release 1.2 with spare cells, the metal-only releases 1.3 and 1.4
 # and the six-lane derivative are each built, run whole and checked by the project's own scripts.
-# SIGNOFF_FLAGS can add --record, which only release 1.4 takes: the released configurations are
+# SIGNOFF_FLAGS can add --record, which only the derivative's release 1.1 takes: the released configurations are
 # never recorded again, so their record check holds them to the committed figures. The Python
 # modules of the last steps are checked first.
 SIGNOFF_FLAGS ?=
@@ -49,7 +50,7 @@ ECO_CONFIG := signoff/bpe_eco.toml
 
 # Each level is a target of its own, so that make -j3 signoff runs three of them side by side.
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-bpe6
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-bpe6
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-bpe6 signoff-bpe6-ring
 
 signoff-1.0: python-modules final
 	signoff run $(SIGNOFF_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe
@@ -81,7 +82,7 @@ signoff-1.3: python-modules metal-final metal-src
 
 # The used spare flip-flops are on the chains, and the probe of R42 must pass.
 signoff-1.4: python-modules readback-final readback-src
-	signoff run $(READBACK_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpe_readback
+	signoff run $(READBACK_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe_readback
 	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(READBACK_FLOW)/bpe_readback.v NETSIM_DIR=$(READBACK_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX) --used $(READBACK_FLOW)/used.txt"
 	python3 scripts/check_floorplan.py --def $(READBACK_FLOW)/bpe_readback.def --config flow/config.mk \
@@ -90,13 +91,13 @@ signoff-1.4: python-modules readback-final readback-src
 	$(MAKE) answer-capture-1.4
 
 signoff-bpe6: python-modules bpe6-spare bpe6-src
-	signoff run $(BPE6_CONFIG) $(RELEASED_FLAGS) --out $(SIGNOFF_OUT)/bpe6
+	signoff run $(BPE6_CONFIG) $(BPE6_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(BPE6_VIEWS)
 	$(MAKE) function-bpe6-kit
 	$(MAKE) netsim bist-faults NETSIM_NETLIST=$(BPE6_SPARE_FLOW)/bpe_spare.v NETSIM_DIR=$(BPE6_DIR)/netsim \
 		NETSIM_SCAN_OPTIONS="--spare-prefix $(SPARE_PREFIX)" NETSIM_LANES=6
 	python3 scripts/check_floorplan.py --def $(BPE6_SPARE_FLOW)/bpe_spare.def --config $(BPE6_SETTINGS) --lanes 6 \
 		--spares flow/spare.mk --reach $(BPE6_SPARE_FLOW)/reach.txt
-	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/bpe6
+	$(MAKE) -k ir-clock ir-maps skew SIGNOFF_RUN=$(SIGNOFF_OUT)/$(BPE6_VIEWS)
 
 python-modules:
 	python3 -c 'import matplotlib, numpy, pytest' || { echo "python3 lacks matplotlib, numpy or pytest"; exit 1; }
@@ -122,7 +123,7 @@ skew:
 	done; exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/equiv build/signoff build/eco build/spare build/metal build/readback build/bpe6 build/views build/probe*
+	rm -rf build/synth build/flow build/equiv build/signoff build/eco build/spare build/metal build/readback build/bpe6 build/bpe6_ring build/views build/probe*
 
 # HAND-OFF
 # make views writes the views of the newest signed-off release, and views-1.0 to views-1.4 those of
@@ -251,6 +252,8 @@ BPE6_PATCHES := $(SPARE_PATCHES) $(sort $(wildcard eco/bpe6/*.patch))
 BPE6_SRC_STAMP = $(shell python3 scripts/stamp.py $(BPE6_DIR)/src.sum $(BPE6_PATCHES) design.json rtl/files.f \
 	$(RELEASED_RTL) $(wildcard tb/*.sv tb/models/*.sv))
 BPE6_CONFIG := signoff/bpe6.toml
+BPE6_SIGNOFF_FLAGS = $(RELEASED_FLAGS)
+BPE6_VIEWS := bpe6
 BPE6_SETTINGS := flow/bpe6.mk
 
 .PHONY: bpe6-src bpe6-synth function-bpe6
@@ -264,7 +267,7 @@ bpe6-synth: bpe6-src
 		SYNTH_PARAMETERS=LANES=6
 
 function-bpe6: bpe6-src
-	signoff run $(BPE6_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_bpe6
+	signoff run $(BPE6_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_$(BPE6_VIEWS)
 
 # The derivative's bench with the kit's own SRAM models in place of the testbench's: a copy of the
 # configuration in build/bpe6/kit whose macro models are the kit's wrappers and cores, with
@@ -282,7 +285,7 @@ function-bpe6-kit: bpe6-src
 	python3 scripts/kit_models_config.py --config $(BPE6_CONFIG) --out $(BPE6_KIT_CONFIG) \
 		--model RM_IHPSG13_1P_512x32_c2_bm_bist=$(BPE6_KIT_DIR)/functional.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 		--model RM_IHPSG13_2P_256x16_c2_bm_bist=$(BPE6_KIT_DIR)/functional.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_256x16_c2_bm_bist.v,$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-	signoff run $(BPE6_KIT_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/function_bpe6_kit
+	signoff run $(BPE6_KIT_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/function_$(BPE6_VIEWS)_kit
 
 # The derivative's layout, by the same flow and scripts as release 1.0's, driven by its settings.
 BPE6_FLOW := $(BPE6_DIR)/flow
@@ -298,10 +301,10 @@ $(addprefix bpe6-,$(BPE6_STAGES)): bpe6-synth
 .PHONY: bpe6-equiv bpe6-early bpe6-check-floorplan
 bpe6-equiv: bpe6-place
 	$(MAKE) --no-print-directory equiv SYNTH_DIR=$(BPE6_DIR)/synth SYNTH_SOURCES=$(BPE6_SRC)/rtl/files.f \
-		SYNTH_PARAMETERS=LANES=6 EQUIV_NETLIST=$(BPE6_FLOW)/bpe_placed.v EQUIV_NAME=bpe6_placed
+		SYNTH_PARAMETERS=LANES=6 EQUIV_NETLIST=$(BPE6_FLOW)/bpe_placed.v EQUIV_NAME=$(BPE6_VIEWS)_placed
 
 bpe6-early: bpe6-place
-	signoff run $(BPE6_CONFIG) --early $(BPE6_FLOW)/bpe_placed.def --out $(SIGNOFF_OUT)/early_bpe6
+	signoff run $(BPE6_CONFIG) --early $(BPE6_FLOW)/bpe_placed.def --out $(SIGNOFF_OUT)/early_$(BPE6_VIEWS)
 
 bpe6-check-floorplan: bpe6-place
 	python3 scripts/check_floorplan.py --def $(BPE6_FLOW)/bpe_placed.def --config $(BPE6_SETTINGS) --lanes 6 \
@@ -314,7 +317,7 @@ BPE6_WORKLOAD = -I $(BPE6_SRC)/tb $(BPE6_SRC)/tb/bpe_tb.sv +test=workload +perio
 
 .PHONY: views-bpe6
 views-bpe6: bpe6-spare bpe6-src
-	$(call handoff_views,$(PNR_VIEWS_ROOT)/bpe6,$(BPE6_SPARE_FLOW)/bpe_spare.gds,$(BPE6_SPARE_FLOW)/bpe_spare.def,$(BPE6_SPARE_FLOW)/spare,$(BPE6_SPARE_RESULTS)/6_final.odb,$(BPE6_SPARE_FLOW)/bpe_spare.v,$(BPE6_WORKLOAD),$(BPE6_CONFIG),build/signoff/views_bpe6,--spare-prefix $(SPARE_PREFIX),$(SPARE_PREFIX),bist-faults NETSIM_LANES=6)
+	$(call handoff_views,$(PNR_VIEWS_ROOT)/$(BPE6_VIEWS),$(BPE6_SPARE_FLOW)/bpe_spare.gds,$(BPE6_SPARE_FLOW)/bpe_spare.def,$(BPE6_SPARE_FLOW)/spare,$(BPE6_SPARE_RESULTS)/6_final.odb,$(BPE6_SPARE_FLOW)/bpe_spare.v,$(BPE6_WORKLOAD),$(BPE6_CONFIG),build/signoff/views_$(BPE6_VIEWS),--spare-prefix $(SPARE_PREFIX),$(SPARE_PREFIX),bist-faults NETSIM_LANES=6)
 
 # Spare cells on the derivative's routed database, by release 1.2's plan and stage. R23's fix is
 # in the derivative's RTL, so no lane patch is given and only the reach rule holds.
@@ -330,3 +333,22 @@ BPE6_SPARE = SPARE_DIR=$(BPE6_SPARE_DIR) SPARE_START_DB=$(BPE6_FINAL_DIR)/result
 .PHONY: bpe6-spare
 bpe6-spare: bpe6-final
 	$(MAKE) --no-print-directory spare-final $(BPE6_SPARE)
+
+# THE DERIVATIVE'S RELEASE 1.1
+# A new layout of the derivative with the ring fixes of releases 1.3 and 1.4 (R40, R42) in its RTL
+# and their runs in its testbench, built by the derivative's targets above on the copies and folders
+# that these variables name. eco/bpe6_ring/tb.patch merges the two testbench patches into the
+# derivative's testbench, and tests/rtl/short_reset.patch adds the run of a short core reset.
+BPE6_RING_PATCHES = $(BPE6_PATCHES) eco/metal/rtl.patch eco/readback/rtl.patch eco/bpe6_ring/tb.patch \
+	tests/rtl/short_reset.patch
+BPE6_RING = BPE6_DIR=build/bpe6_ring BPE6_PATCHES="$(BPE6_RING_PATCHES)" BPE6_CONFIG=signoff/bpe6_ring.toml \
+	BPE6_VIEWS=bpe6_ring BPE6_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+BPE6_RING_TARGETS := bpe6-src bpe6-synth $(addprefix bpe6-,$(BPE6_STAGES)) bpe6-spare bpe6-equiv bpe6-early \
+	bpe6-check-floorplan function-bpe6 function-bpe6-kit signoff-bpe6 views-bpe6
+
+.PHONY: $(subst bpe6,bpe6-ring,$(BPE6_RING_TARGETS))
+$(subst bpe6,bpe6-ring,$(BPE6_RING_TARGETS)):
+	$(MAKE) --no-print-directory $(subst bpe6-ring,bpe6,$@) $(BPE6_RING)
+
+# The interface check compares the new layout with the derivative's release 1.0.
+signoff-bpe6-ring: bpe6-spare
