@@ -3,7 +3,7 @@ Penang-BPE design review
 
 The plan was reviewed against the requirements by working concrete cases through it.
 Each fault below was shown with a failing case, and the plan and the interface specification carry the fix.
-R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it, R33 from the first testbench runs of the six-lane derivative, R34 to R39 from a review of the derivative's plan, in which its floorplan, grid, three-cycle pipeline and throughput were worked against its first routed trial, R40 to R44 from the preparation of release 1.3, a metal-only ECO through release 1.2's spare cells, and R45 onward from a review of the fix of R42 for release 1.4, in which core and ring resets were worked through each phase of the ring handshake.
+R1 to R11 come from the first review, R12 to R17 from a second reading of the plan, R18 to R22 from a review of the routed design at RTL freeze, R23 from the testbench's SRAM models, R24 to R27 from a review of R23's fix, in which resets were simulated at every cycle of BIST, R28 to R32 from a review of the spare-cell plan of release 1.2, in which R23's patch in lane 7's region and a new state bit in the control unit were worked through it, R33 from the first testbench runs of the six-lane derivative, R34 to R39 from a review of the derivative's plan, in which its floorplan, grid, three-cycle pipeline and throughput were worked against its first routed trial, R40 to R44 from the preparation of release 1.3, a metal-only ECO through release 1.2's spare cells, R45 to R54 from a review of the fix of R42 for release 1.4, in which core and ring resets were worked through each phase of the ring handshake, and R55 from core reset pulses shorter than a clock period, with which every assertion of the block was then tried.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +212,8 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
    * - R40
      - A ring reset released inside a frame left the chip forwarding the bytes that it ignored. ``ring_out_valid`` took ``ring_in_valid`` whether or not the chip framed the byte, and ``previous_valid`` has no reset, so the running frame and every frame behind it without a gap passed unframed and unchanged. With chip A feeding chip B, the frames ``04 10 01 23 00 1F FF 45`` and ``02 30 00 00 00 00 00 00`` entering A back to back, and A's release putting ``E3`` at byte 4 of the first, A drove ``00 1F FF 45 02 30 00 00 00 00 00 00`` valid and undecremented. B read ``00 1F FF 45 02 30 00 00`` as its own TABLE_WRITE of word 0x145 with mask FF and data 0x02300000 into all eight lanes, and both real frames were lost.
      - high
-     - Release 1.3 forwards a byte only inside a frame that the chip reads from its first byte, so ``ring_out_valid`` stays low up to the next gap (``eco/metal/rtl.patch``), and the specification says so under Ring reset. Releases 1.0 to 1.2 and ``bpe6`` keep the fault, and the integration notes give it as an erratum with the rule for releasing a ring reset.
-     - bench ``test=ring`` of release 1.3: ``ring_rst_n`` released inside a frame at every byte position from 1 to 7, with frames behind it with and without a gap, ``ring_out`` checked byte by byte, and a following chip that must execute nothing
+     - Release 1.3 forwards a byte only inside a frame that the chip reads from its first byte, so ``ring_out_valid`` stays low up to the next gap (``eco/metal/rtl.patch``), and the specification says so under Ring reset. The derivative's release 1.1 has the same RTL fix in a new layout. Releases 1.0 to 1.2 and the derivative's release 1.0 keep the fault, and the integration notes give it as an erratum with the rule for releasing a ring reset.
+     - bench ``test=ring`` of release 1.3: ``ring_rst_n`` released inside a frame at every byte position from 1 to 7, with frames behind it with and without a gap, ``ring_out`` checked byte by byte, and a following chip that must execute nothing; the same at six lanes in the derivative's release 1.1
    * - R41
      - BIST entry drops a track that has closed but whose drain has not started, and no result comes back for it. The first flush cycle clears the pending drain (``drain_pending_next`` in the ingress), and the controller starts a drain only in normal mode. At eight lanes this happens when ``mbist_en`` is sampled high at any edge from ``a`` to ``a + 4`` after a closing word with a hit accepted at edge ``a`` (to ``a + 5`` at 6 and 7 lanes, where the word's last slot is at ``a + 5``), and at any time while the drain waits for a result FIFO entry with ``res_ready`` held low, such as with four results queued and a fifth track closed. After a close-only word the window ends sooner, at the edge before the drain's first operation. The specification named only open tracks and the waiting record.
      - medium
@@ -222,13 +222,13 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
    * - R42
      - A core reset in the acknowledge state, after the ring side's synchronizer has taken the acknowledge, lets the held request run again and rewrite ``rsp_data`` while the ring side may be latching it. The core leaves reset after ``E2``, sees the request at ``E4``, starts the command at ``E5`` and writes ``rsp_data`` at ``E7``, 6 to 7 ``clk`` periods (50 to 58 ns) after ``rst_n`` is asserted with the shortest pulse and later with longer ones. The ring side latches ``rsp_data`` into ``read_back`` one ring period after its synchronized acknowledge rises, which is up to 200 ns after the assertion, and drops the request only then. A STATUS_READ (whose answer gains the sweep bit and loses the discard count and open slots) or a read refused in BIST (answer 0) thus changes several bits at an edge that can fall in ``read_back``'s setup and hold window, so the read-back can be a mix of the two answers. A TABLE_READ reads the same word again and changes nothing. A simulation without delays shows only one of the two answers.
      - medium
-     - Fixed in release 1.4, a metal-only change through three spare flip-flops and eight spare gates (R45 to R54 review the fix, and the plan gives it under Release 1.4). Open in releases 1.0 to 1.3 and in ``bpe6``, for which the integration notes give the erratum and the rule that avoids it. For release 1.3 the candidate fix below needs three new registers and a new enable for the 32 bits of ``rsp_data``. The spares hold one flip-flop a mix, but release 1.3's stage does not yet clock, reset and stitch a spare flip-flop (R30, R31), so the fix is left to a later release. The candidate fix keeps an ``answered`` flag without reset in the core end of the handshake, set when the command completes with its request high and cleared once the request is seen low after the reset, and writes ``rsp_data`` only while the flag is clear. A command run again after the reset then leaves the held answer alone, while a command cut before its answer still writes it. Blocking the rerun instead deadlocks when the ring side never saw the acknowledge, and a wait counter after the reset changes the refusal timing that ``mbist_reset`` checks. The integration notes give the erratum and the rule that avoids it.
-     - ``make answer-capture``, which binds ``tests/rtl/answer_capture.sv`` into the ring end and reruns ``core_reset`` with 60 short core resets around a status read's acknowledge. It fails on release 1.3 with 21 of 64 latched answers changed inside the window, as close as 0.55 ns before the latching edge, and ``make answer-capture-candidate`` passes with the candidate fix. ``make answer-capture-1.4`` passes on release 1.4 (79 answers, none changed in the window). From release 1.4 the bench's ``core_reset`` predicts every answer exactly and fails on release 1.3.
+     - Fixed in release 1.4, a metal-only change through three spare flip-flops and eight spare gates (R45 to R54 review the fix, and the plan gives it under Release 1.4). The derivative's release 1.1 has the same RTL fix in a new layout. Open in releases 1.0 to 1.3 and in the derivative's release 1.0, for which the integration notes give the erratum and the rule that avoids it. For release 1.3 the candidate fix below needs three new registers and a new enable for the 32 bits of ``rsp_data``. The spares hold one flip-flop a mix, but release 1.3's stage does not yet clock, reset and stitch a spare flip-flop (R30, R31), so the fix is left to a later release. The candidate fix keeps an ``answered`` flag without reset in the core end of the handshake, set when the command completes with its request high and cleared once the request is seen low after the reset, and writes ``rsp_data`` only while the flag is clear. A command run again after the reset then leaves the held answer alone, while a command cut before its answer still writes it. Blocking the rerun instead deadlocks when the ring side never saw the acknowledge, and a wait counter after the reset changes the refusal timing that ``mbist_reset`` checks. The integration notes give the erratum and the rule that avoids it.
+     - ``make answer-capture``, which binds ``tests/rtl/answer_capture.sv`` into the ring end and reruns ``core_reset`` with 60 short core resets around a status read's acknowledge. It fails on release 1.3 with 21 of 64 latched answers changed inside the window, as close as 0.55 ns before the latching edge, and ``make answer-capture-candidate`` passes with the candidate fix. ``make answer-capture-1.4`` passes on release 1.4 (79 answers, none changed in the window). From release 1.4 the bench's ``core_reset`` predicts every answer exactly and fails on release 1.3, and at six lanes it fails on the derivative's release 1.0.
    * - R43
      - The specification said that a table command waits at most three cycles at the dispatch. Behind a full stream of hits at eight lanes, the hits accepted two edges before and at the edge at which the command becomes pending hold the next four dispatch edges, because the ingress learns of the command too late to hold back the second of them. The hit after them is held back, and the command takes the fifth edge, so it waits four cycles. At 6 and 7 lanes, where a hit takes three slots, the hits hold five edges and the command waits five cycles. A directed simulation of the RTL with 120 table writes behind a full stream gave waits of 3 and 4 cycles at eight lanes and of 3 to 5 at six.
      - low
      - The specification gives four cycles, and five at 6 and 7 lanes. The RTL is unchanged.
-     - bench ``test=ring`` of release 1.3: ten table writes into a full stream of hits, each wait measured and held to four cycles (it came out as 3 or 4). The six-lane bound rests on the RTL analysis and a directed simulation, and the derivative's bench does not check it.
+     - bench ``test=ring`` of release 1.3: ten table writes into a full stream of hits, each wait measured and held to four cycles (it came out as 3 or 4). The derivative's release 1.1 holds the same sequence to five cycles at six lanes, and it came out as at most 5.
    * - R44
      - The integration notes gave the chip its share of the static drop from the 2% rail limit alone. The 1.5% limit at clock-tree cells leaves it less. At 1.25 times the virus's power the derivative's pass-through clock gate drops 9.4 mV (7.51 mV in run R017) of the 16.2 mV allowed there, so the chip's own drop to the VSS taps must stay within 6.8 mV, not the 11.5 mV given. For release 1.2 the notes gave only the block's own share of 7.0 mV.
      - medium
@@ -240,9 +240,9 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - Release 1.4 raises the acknowledge at ``W + 1``, the edge that sets ``answered``, so every acknowledge that the ring side can see comes with the flag set. The same simulation then shows no change inside the window. A reset close to ``W + 1`` can set the flag without an acknowledge, and the answer written whole at ``W`` is then returned.
      - review simulation only, because the bench's reads cannot put a ring edge inside the pulse; bench ``test=core_reset`` holds the outcome 1 ns either side of ``W + 1``
    * - R46
-     - With ``clk`` stopped during a core reset, ``answered`` cannot see the request fall. If the ring side latches the answer, drops the request and raises its next read before ``clk`` runs again, the flag is still set when that read completes, its answer is never written, and the ring side latches the previous read's answer. In a directed simulation with ``clk`` stopped for 2 us from a reset after the ring side had seen the acknowledge of a read of address 0x011, the next read, of address 0x022, returned the answer of the first. Both resets together with ``clk`` stopped give the same result for the first read after them. Release 1.3 answers both reads correctly here, because it always writes the answer.
+     - With ``clk`` stopped during a core reset, ``answered`` cannot see the request fall. If the ring side latches the answer, drops the request and raises its next read before ``clk`` runs again, the flag is still set when that read completes, its answer is never written, and the ring side latches the previous read's answer. In a directed simulation with ``clk`` stopped for 2 us from a reset after the ring side had seen the acknowledge of a read of address 0x011, the next read, of address 0x022, returned the answer of the first. Both resets together with ``clk`` stopped give the same result for the first read after them. A TABLE_WRITE whose acknowledge the reset meets leaves the flag set in the same way, and the read behind it returns the write's held answer, so a rule that keeps resets away from reads alone does not avoid it. Release 1.3 answers correctly here, because it always writes the answer.
      - medium
-     - Open. Without a clock nothing in the core domain sees the request, and telling a rerun from a new command without one would need a sequence bit carried with the command from the ring side, which the spares do not allow. The specification requires ``clk`` to run during a core reset from release 1.4 on.
+     - Open. Without a clock nothing in the core domain sees the request, and telling a rerun from a new command without one would need a sequence bit carried with the command from the ring side, which the spares do not allow. The specification requires ``clk`` to run during a core reset from release 1.4 on, and so from the derivative's release 1.1 on.
      - review simulation only; the bench never stops ``clk``
    * - R47
      - ``answered`` and ``u_req_free_sync`` have no reset, so they start unknown at power-up and hold whatever scan shifted into them. They clear at the third rising edge of ``clk`` with the request low. If ``clk`` starts only after the ring side has raised its first request, the flag can start set and stay set through that command, and the first read returns the power-up content of ``rsp_data``. A four-state directed simulation with ``clk`` started after the first request latched an unknown answer, where release 1.3 latches the right one.
@@ -270,7 +270,7 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - The release 1.4 fix. A reset before ``W + 1`` gives the rerun's answer, the status of the sweep, and a reset from ``W + 1`` on gives the answer written at ``W``, whether the ring side latches it from the first acknowledge or from the rerun's. A core reset while the command is executing is therefore unchanged from release 1.3.
      - bench ``test=core_reset``, which predicts every answer from ``W + 1``; probe ``answer-capture`` on release 1.4, which must see no change inside the window
    * - R52
-     - R42 and the erratum in the integration notes say that a TABLE_READ reads the same word again and is not affected. With ``mbist_en`` high after the reset, the rerun reaches the core after BIST has started, is refused and writes 0, so in releases 1.0 to 1.3 and ``bpe6`` a TABLE_READ can also return a mix of its word and 0.
+     - R42 and the erratum in the integration notes say that a TABLE_READ reads the same word again and is not affected. With ``mbist_en`` high after the reset, the rerun reaches the core after BIST has started, is refused and writes 0, so in releases 1.0 to 1.3 and the derivative's release 1.0 a TABLE_READ can also return a mix of its word and 0.
      - low
      - The release 1.4 fix keeps the word written at ``W``. The specification and the integration notes name the case among the erratum's reads for the earlier releases.
      - review simulation (R45's, with the reset after ``W + 1``); the bench's refused reads are status reads only
@@ -284,3 +284,8 @@ R1 to R11 come from the first review, R12 to R17 from a second reading of the pl
      - low
      - The release 1.4 fix, unchanged from release 1.3. The new read writes its own answer, and the ring side has cleared the read-back anyway.
      - review simulation; bench ``test=ring`` cuts a write, not a read, in its ring reset
+   * - R55
+     - The lane assertion ``collision_forwarded`` fired on legal input. A ``rst_n`` pulse between two ``clk`` edges, 20 to 80 cycles into a stream of hits that every lane counts in one bin through the forwarding path, let the read and write of one bin issued at ``R0`` reach the histogram at ``R1``, because the registers at the SRAM pins clear at an edge, while the write flags that feed the forwarding select cleared at the assertion. The count was dropped with the pipeline and the sweep cleared every histogram, so no result was wrong, but every lane stopped the simulation at the first edge after ``E2``. A pulse over one edge fired it at ``E2`` in one of the two simulators, whose ``disable iff`` sees the reset released there. Every other assertion of the block was tried with 170 short pulses into hits, drains, the clear sweep, table commands and BIST at both lane counts, and none fired.
+     - low
+     - The locked RTL guards the assertion with the reset sampled high at both edges before it, as ``write_nine_edges_after_l0`` has been guarded since release 1.1. No netlist changes. Release 1.0 keeps ``write_nine_edges_after_l0`` without the guard that release 1.1's patch gives it, and the short pulses were not tried on release 1.0's RTL.
+     - bench ``short_reset``, run as part of ``core_reset`` in the derivative's release 1.1 and alone by ``make short-reset`` on release 1.4's sources; both fail with the unguarded assertion (planted fault ``collision_unguarded``)

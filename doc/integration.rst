@@ -564,7 +564,7 @@ Errata
 Ring reset inside a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.0, 1.1 and 1.2 and the derivative ``bpe6`` forward the bytes that a chip ignores after its ring reset.
+Releases 1.0, 1.1 and 1.2 and the derivative's release 1.0 forward the bytes that a chip ignores after its ring reset.
 When ``ring_rst_n`` of one chip is released while a frame passes it, the chip ignores the rest of that frame and every frame behind it without a gap, as the interface specification (Ring reset) states, but passes them on unchanged.
 Its reset has left a gap on ``ring_out_valid``, so the next chip reads the first forwarded byte as a hop count and may execute what follows.
 
@@ -576,21 +576,21 @@ Both real frames are lost.
 With these releases a chip's ``ring_rst_n`` must be released only while no frame passes it.
 ``ring_in_valid`` at that chip must be low at the second and the third rising edge of ``ring_clk`` after the release, since ``E2`` falls on one of them.
 A frame that arrives after that is read and forwarded normally.
-Release 1.3 holds ``ring_out_valid`` low for the ignored bytes and needs no such rule.
+Release 1.3 and later and the derivative's release 1.1 hold ``ring_out_valid`` low for the ignored bytes and need no such rule.
 
 Read-back across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In releases 1.0 to 1.3 and the derivative ``bpe6``, a core reset that meets a ring command's acknowledge can corrupt the answer that the frame carries back (R42).
+In releases 1.0 to 1.3 and the derivative's release 1.0, a core reset that meets a ring command's acknowledge can corrupt the answer that the frame carries back (R42).
 The core runs the held command again after the reset and rewrites its held answer while the ring side may be latching it, so the read-back bytes of a STATUS_READ, of a read refused in BIST, or of a TABLE_READ whose rerun is refused because ``mbist_en`` is high after the reset can mix the bits of two answers.
 With these releases the chip must not assert a chip's ``rst_n`` while a ring read addressed to it is in flight, or it must treat the answer of such a read as void and read again after the reset.
 A read is in flight from the frame that carries it to the frame that returns its answer (The ring, in the interface specification).
 
-Release 1.4 fixes R42.
+Release 1.4 and the derivative's release 1.1 fix R42.
 A read that a core reset meets returns one whole answer, which the interface specification (Ring reads across a core reset) gives for each phase of the handshake.
-It needs ``clk`` to run while ``rst_n`` is asserted, and for at least three cycles before the first ring command reaches the core after power-up or scan (R46, R47).
-If the chip stops ``clk`` during a core reset while a ring read is in flight, release 1.4 can return the previous read's answer for the next read, where releases 1.0 to 1.3 answer correctly in that case.
-A chip that gates ``clk`` during resets must therefore keep the rule of the earlier releases for release 1.4 too.
+Both need ``clk`` to run while ``rst_n`` is asserted, and for at least three cycles before the first ring command reaches the core after power-up or scan (R46, R47).
+If ``clk`` is stopped during a core reset, the next read can return the answer of the command before it, a TABLE_WRITE's included, where the earlier releases answer correctly.
+Another rule may stand in place of a running ``clk`` only if it covers every command, and one that covers reads alone is not enough.
 
 BIST requested behind a closing word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,6 +8,7 @@ Everything that can be seen at the ports and in the registers is given here, ful
 
 The sizing parameter ``LANES`` is 8.
 The values for 6 and 7 lanes are given where they differ.
+The six-lane derivative's release 1.0 has the ring of release 1.2, and its release 1.1 that of release 1.4, so a statement made from release 1.3 or 1.4 on holds for the derivative from its release 1.1.
 
 Clocks and ports
 ----------------
@@ -340,7 +341,7 @@ The block holds four track slots, one for each tag.
 A slot is free, open or closing.
 
 - A track record is accepted into a one-entry register.
-  ``trk_ready`` is low while that register is full.
+  ``trk_ready`` is low in the cycle after every record transfer and while that register is full.
   The record enters the slot named by its tag once that slot is free, and opens it with the record's fields, its ``gen`` and a hit count of 0.
   A record for a free slot opens it at the edge of its transfer, so a hit transferred at the next edge finds it open.
 - A hit is looked up in the cycle in which it is transferred.
@@ -454,7 +455,7 @@ A frame cut short by a gap is forwarded as far as it came, with its hop count de
      - hop count
      - hop count minus 1 (255)
    * - 1
-     - command: opcode in bits 7:4, ``addr[8]`` in bit 0
+     - command: opcode in bits 7:4, ``addr[8]`` in bit 0, bits 3:1 ignored
      - unchanged
    * - 2
      - lane mask (write), lane in bits 2:0 (table read)
@@ -495,10 +496,12 @@ Frames addressed elsewhere leave otherwise unchanged.
      -
      - ignored
 
+Only TABLE_READ and STATUS_READ write the read-back register.
 Commands 1 to 4 enter a command FIFO of four frames on the ring side when the frame's last byte arrives.
 A command that finds the FIFO full is dropped and sets the sticky overflow flag, even if an entry leaves in the same cycle.
 CLEAR clears the overflow flag when it enters the FIFO.
 The FIFO is emptied in order into the core by a four-phase request and acknowledge with held data, one command at a time.
+A command leaves the FIFO when it enters the held command register, so four can wait beside the one in flight.
 The read-pending flag is set from the moment a read enters the FIFO until every read in the FIFO or in flight has its answer latched in the read-back register.
 The status byte and the read-back register are copied together when byte 1 of a frame addressed here passes, so one frame carries a consistent pair.
 A frame passes the chip long before the core can answer, so a read's answer is carried out by a later frame addressed to this chip.
@@ -558,7 +561,8 @@ Core reset (``rst_n`` alone)
 
 - ``hit_ready``, ``trk_ready`` and ``res_valid`` are low during reset and during the clear sweep that follows it.
   The sweep writes 0 to all 256 histogram addresses of every lane in 256 cycles.
-  ``hit_ready`` and ``trk_ready`` rise together after the sweep, and a word offered in that first cycle is accepted.
+  It dispatches its first clear at ``E2 + 3`` and its last at ``E2 + 258``.
+  ``hit_ready`` and ``trk_ready`` rise together after ``E2 + 258``, and a word offered in that first cycle is accepted.
 - Open tracks, the one-entry record register and the result FIFO are lost, and the discard counter and the refused flag are cleared.
   Hits that arrive afterwards for a lost track are discarded and counted, since their slot is free or holds a newer ``gen``.
 - Tables keep their contents.
@@ -602,7 +606,7 @@ If ``clk`` is stopped while the ring side latches an answer, drops the request a
 The flag also starts unknown at power-up and after scan.
 ``clk`` must therefore run for at least three cycles before the first ring command reaches the core, which holds whenever ``clk`` runs while ``ring_rst_n`` is asserted.
 
-Releases 1.0 to 1.3 and the derivative ``bpe6`` raise the acknowledge at ``W`` and write the answer again whenever the command runs again.
+Releases 1.0 to 1.3 and the derivative's release 1.0 raise the acknowledge at ``W`` and write the answer again whenever the command runs again.
 If the ring side had already seen the acknowledge, the rerun rewrites the held answer 50 to 58 ns after the reset is asserted, while the ring side may be latching that answer.
 A STATUS_READ, a read refused in BIST, or a TABLE_READ whose rerun is refused because ``mbist_en`` is high after the reset can then return a mix of two answers in its frame's read-back bytes.
 This is an erratum of those releases (see Errata in the integration notes).
@@ -614,7 +618,7 @@ Ring reset (``ring_rst_n`` alone)
   The first frame read after the reset starts at ``E3`` or later, and a frame already running at ``E3`` is ignored up to its next gap.
 - From release 1.3 on, the ignored bytes are not forwarded.
   ``ring_out_valid`` stays low from the reset until the first byte after that gap, so the rest of the running frame and every frame behind it without a gap do not reach the next chip.
-- Releases 1.0 to 1.2 and the derivative ``bpe6`` forward the ignored bytes unchanged.
+- Releases 1.0 to 1.2 and the derivative's release 1.0 forward the ignored bytes unchanged.
   Their reset leaves a gap on ``ring_out_valid``, so the next chip takes the first forwarded byte as the hop count of a new frame and can execute the rest as a command of its own.
   This is an erratum of those releases (see Errata in the integration notes).
 - The request and acknowledge levels are 0 in reset, so no reset creates a request.
@@ -634,6 +638,7 @@ BIST follows the level of ``mbist_en``, sampled on ``clk``.
 - A track that has closed but whose drain has not started is dropped without a result too, because drains start only in normal operation.
   It is dropped when ``mbist_en`` is sampled high at any edge from the one that accepts its closing word (``a``) to the one before its drain's first operation is dispatched.
   With a result FIFO entry free and a hit in the closing word, these are the edges ``a`` to ``a + 4`` (``a + 5`` at 6 and 7 lanes), and from ``a + 5`` (``a + 6``) on the drain has started and its result is kept.
+  With a close-only word, the drain's first operation follows the last dispatch slot of the hits before it, at ``a + 1`` at the earliest.
   A track whose drain waits for a FIFO entry with ``res_ready`` held low is dropped whenever BIST is requested.
   A receiver can tell from the ``tag`` and ``gen`` of the results which tracks came back.
 - Every SRAM then stays idle (``*_MEN`` and ``*_BIST_MEN`` low) for at least one cycle each side of every change of ``*_BIST_EN``.
@@ -662,6 +667,7 @@ At 6 lanes the last slot is at ``a + 5`` and the start is held as idle would at 
 In the clear sweep the last clear is dispatched at the edge that samples ``mbist_en``.
 
 In the table, ``n`` is the edge that samples ``mbist_en`` high, ``r`` the edge that writes the last drain's result into the result FIFO (``res_valid`` rises after it if the FIFO was empty), and ``a`` the edge that accepted the last hit with hypotheses.
+The clear sweep counts from the edge of its first clear, so a request sampled at ``E2 + 1`` or ``E2 + 2`` runs as from idle.
 
 .. list-table:: Edge after which ``mbist_done`` rises
    :header-rows: 1

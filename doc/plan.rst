@@ -742,3 +742,17 @@ Spare cells
 The derivative gets spare cells by release 1.2's plan and stage, on its own routed database: the same mix, and each register's reach from its own slack at the slow corner.
 R23's fix is already in the derivative's RTL, so the rule that each lane's spares can build R23's patch again does not apply, and no lane patch is given to the planner.
 The reach rule stays, and the floorplan check holds every register to a full mix within its reach.
+
+Derivative release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's release 1.1 fixes R40 and R42 with the RTL patches of releases 1.3 and 1.4, which apply to its RTL unchanged.
+We lay it out anew rather than in metal alone.
+
+- Both fixes go into the RTL, so equivalence and sign-off judge the netlist against the fixed function directly, with no mapping of cones onto spares.
+- The flow, its settings and the spare stage are those of the derivative's release 1.0, so the layout is made by scripts that have closed it once.
+- Ports, pins, their order and the outline must stay those of the derivative's release 1.0, and sign-off's ``[frozen]`` table compares them with that release's final DEF.
+- The spare plan runs again on the new layout, and every spare stays free for a later metal-only fix.
+
+A new layout changes every base layer, so it serves a chip that has not yet taken the derivative's base masks.
+A chip that has them needs a metal-only release instead, which the derivative's spares allow: at eight lanes R40 took three spare buffers and R42 three spare flip-flops and eight gates.

@@ -70,8 +70,8 @@ The skew of `clk` at the slow corner rose by 24 ps to 0.305 ns, within the speci
 Closed by release 1.4: R42 at eight lanes, R30 and R31 (a spare flip-flop clocked, reset and on a chain in metal), the specification of a read across a core reset, and the heading of `signoff/bpe_metal.toml`'s `[frozen]` table.
 Open at release 1.4:
 
-- R46: release 1.4 needs `clk` to run during a core reset. With `clk` stopped while the ring side latches an answer and raises its next read, that read returns the previous answer, where release 1.3 answers it correctly. R47: the new flags start unknown at power-up and after scan, and need three `clk` cycles before the first ring command. Both are in the specification and the integration notes, and neither is checked by the bench, which never stops `clk`.
-- Releases 1.0 to 1.3 keep R42, and releases 1.0 to 1.2 keep R40. The integration notes give both errata and their rules. The derivative keeps both, and its own metal-only release is the next one.
+- R46: release 1.4 needs `clk` to run while `rst_n` is asserted. With `clk` stopped during a core reset, the next read can return the answer of the command before it, a TABLE_WRITE's included, where release 1.3 answers it correctly, so a rule that keeps resets away from reads alone is not enough. R47: the new flags start unknown at power-up and after scan, and need three `clk` cycles before the first ring command. Both are in the specification and the integration notes, and neither is checked by the bench, which never stops `clk`.
+- Releases 1.0 to 1.3 keep R42, and releases 1.0 to 1.2 keep R40. The integration notes give both errata and their rules. The derivative's release 1.0 keeps both, and its release 1.1 fixes them.
 - The fix empties cluster `c00` of its spare flip-flops and takes one of `c15`, so 337 registers now have their nearest full mix beyond their reach. A later fix near the ring core will have to reach further or split its cones.
 - A spare tie-high cell has no connected pin in the start netlist, and the frozen check counted one that gained a pin as an added cell, so the fix takes its 1 from a spare inverter instead. A rename of the used spares, which the plan's rule asks for, was not tried against the frozen check.
 - The `--release` run of release 1.4 had not ended when this was written. It skips the kit's extra DRC rules, which `make signoff` ran, and no run checked density. There are still no `[[rebuilt]]` entries, and the read-back compares no GDS, Liberty delay or SPEF value.
@@ -129,7 +129,7 @@ Closed by release 1.3: R40 at eight lanes, the metal-only ECO stage that release
 Open at release 1.3:
 
 - R42: a core reset that meets a ring read's acknowledge can corrupt the read's answer in every release, release 1.3 included. `make answer-capture` shows it on release 1.3 and fails, and `make answer-capture-candidate` passes with a candidate fix that needs three flip-flops. The integration notes give the erratum and a rule for the chip.
-- Releases 1.0 to 1.2 keep R40: a chip's ring reset must be released only while no frame passes it (`doc/integration.rst`, Errata). The derivative keeps it too, and its own metal-only release is the next one.
+- Releases 1.0 to 1.2 keep R40: a chip's ring reset must be released only while no frame passes it (`doc/integration.rst`, Errata). The derivative's release 1.0 keeps it too, and its release 1.1 fixes it.
 - The fix used three spare buffers and no spare gate or flip-flop, so the stage's mapping of a cone onto spare gates and the rules for a spare flip-flop (R30, R31) were tested only on the planner's small cases. R23's trunk buffers (R29) remain untried in metal.
 - The used buffers leave cluster `c38` without a full mix, and one register (`g_lane[0].u_lane.u_multiply.scaled[23]`) now has its nearest full mix 242 um away, beyond its reach of 226 um.
 - The table command's bound of five cycles at six lanes (R43) rests on analysis and a directed simulation, and the derivative's bench does not check it.
@@ -181,8 +181,8 @@ Open at the derivative's release:
 
 - The outer lanes (0, 2, 3 and 5) sit 250 to 330 um toward the die's centre from their tables (R35). Timing has 1.1 ns to spare.
 - The static drop (0.75%) is higher than at 8 lanes, at the pass-through stages between the north taps. At 1.25 times the power the chip's own drop to the taps must stay within 11.5 mV (1.06%) on VDD and 6.8 mV (0.63%) on VSS, where the pass-through's clock gate and the 1.5% limit at clock-tree cells set it (R44, `doc/integration.rst`, Supply).
-- The derivative forwards the bytes that it ignores after a ring reset released inside a frame, so the next chip can execute them (R40). This is an erratum of the derivative, with a rule for releasing the ring reset (`doc/integration.rst`, Errata). Release 1.3 fixes it at eight lanes, and the derivative's own metal-only release is still to come.
-- A core reset that meets a ring read's acknowledge can corrupt the read's answer (R42), as in releases 1.0 to 1.3. Release 1.4 fixes it at eight lanes, and the derivative's own metal-only release, with R40's fix too, is the next one. `make answer-capture` shows the fault on release 1.3 and fails.
+- The derivative forwards the bytes that it ignores after a ring reset released inside a frame, so the next chip can execute them (R40). This is an erratum of the derivative, with a rule for releasing the ring reset (`doc/integration.rst`, Errata). Release 1.3 fixes it at eight lanes, and the derivative's release 1.1 at six.
+- A core reset that meets a ring read's acknowledge can corrupt the read's answer (R42), as in releases 1.0 to 1.3. Release 1.4 fixes it at eight lanes, and the derivative's release 1.1 at six. `make answer-capture` shows the fault on release 1.3 and fails.
 - The kit's SRAM models take no fault and make neither pin check of the testbench's models, so the fault runs and pin checks rest on our models.
 - The read-back compares no GDS, Liberty delay or SPEF value with the database, and no `[[rebuilt]]` entry compares the views with committed copies.
 - The spare plan's least reach margin is 0.8 um (`g_lane[4].u_lane.table_word[25]`).
@@ -320,19 +320,21 @@ The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 to 1.4 (lock, design, bench), the probe of R42 on release 1.4, synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for the six-lane derivative (its sources and testbench, also with the kit's SRAM models, placement, equivalence, early sign-off and floorplan check) |
+| `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 to 1.4 (lock, design, bench), the probe of R42 on release 1.4, the run of a short core reset on release 1.4's sources, synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for both releases of the six-lane derivative (its sources and testbench, also with the kit's SRAM models, placement, equivalence, early sign-off and floorplan check) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
-| `make signoff RUN=name` | for releases 1.0 to 1.4 and the six-lane derivative, one target each (`signoff-1.0` to `signoff-1.4`, `signoff-bpe6`, which `make -j3 -k signoff` runs side by side; on a machine of 15 threads give the layout steps 5 threads each, `PNR_CORES=5 ECO_THREADS=5 SPARE_THREADS=5 METAL_THREADS=5 READBACK_THREADS=5`, which gave release 1.0's DEF unchanged from 8 threads): the layout to GDS, the whole sign-off run, the netlist simulations (for releases 1.3 and 1.4 and the derivative with a stuck cell in each SRAM), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`, and for release 1.4 the probe of R42; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records release 1.4's figures, while the four earlier releases and the derivative are held to theirs. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
+| `make signoff RUN=name` | for releases 1.0 to 1.4 and the six-lane derivative's releases 1.0 and 1.1, one target each (`signoff-1.0` to `signoff-1.4`, `signoff-bpe6`, `signoff-bpe6-ring`, which `make -j3 -k signoff` runs three at a time; on a machine of 15 threads give the layout steps 5 threads each, `PNR_CORES=5 ECO_THREADS=5 SPARE_THREADS=5 METAL_THREADS=5 READBACK_THREADS=5`, which gave release 1.0's DEF unchanged from 8 threads): the layout to GDS, the whole sign-off run, the netlist simulations (for releases 1.3 and 1.4 and the derivative with a stuck cell in each SRAM), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`, and for release 1.4 the probe of R42; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records the figures of the derivative's release 1.1, while the other releases are held to theirs. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
 | `make eco-src`, `eco-synth`, `eco-layout`, `eco-final` | release 1.1: the patched copies of RTL and testbench in `build/eco/src`, their synthesis, the patch placed and routed into release 1.0's final database, and the flow's final steps on it (`tools/eco.mk`) |
 | `make spare-src`, `spare-layout`, `spare-final` | release 1.2: the patched testbench in `build/spare/src`, the spare plan and its cells placed and tied in release 1.1's final database, and the flow's final steps on it (`tools/spare.mk`) |
 | `make metal-src`, `metal-synth`, `metal-layout`, `metal-final` | release 1.3: the patched copies in `build/metal/src`, their synthesis, the patch mapped onto spares and rewired in release 1.2's final database, and the flow's final report and GDS merge on it (`tools/metal.mk`) |
 | `make readback-src`, `readback-synth`, `readback-layout`, `readback-final` | release 1.4: the patched copies in `build/readback/src`, their synthesis, the patch mapped onto spare flip-flops and gates and rewired in release 1.3's final database, and the flow's final report and GDS merge on it (`tools/readback.mk`) |
 | `make answer-capture`, `answer-capture-candidate`, `answer-capture-1.4` | the probe of the held answer in the ring side's read-back window (R42) on release 1.3, which fails there, on a copy with R42's rejected candidate fix, and on release 1.4, which must pass |
 | `make bpe6-src`, `bpe6-synth`, `bpe6-place`, `bpe6-final`, `bpe6-spare` | the six-lane derivative: its patched copies in `build/bpe6/src`, synthesis, the flow of release 1.0 with `flow/bpe6.mk` in `build/bpe6/flow`, and its spare cells in `build/bpe6/spare` |
+| `make bpe6-ring-src`, `bpe6-ring-synth`, `bpe6-ring-place`, `bpe6-ring-final`, `bpe6-ring-spare`, `function-bpe6-ring`, `views-bpe6-ring` | the derivative's release 1.1, by the same targets on its own copies and folders in `build/bpe6_ring` |
+| `make short-reset` | the run `short_reset` on a copy of release 1.4's sources (`tools/rtl_probe.mk`) |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make views` | the hand-off of the newest signed-off release, 1.4, in `build/views/1.4`: GDS, DEF, netlist, LEF, Liberty and SPEF of both corners, constraints by mode and corner, the power-virus SAIF, IR maps with tap currents, the netlist simulations' logs, and a read-back report (`doc/integration.rst`) |
 | `make views-1.0` to `views-1.4` | the hand-off of one release in `build/views/RELEASE` |
-| `make views-bpe6` | the six-lane derivative's hand-off in `build/views/bpe6`, as release 1.2's, with the BIST runs of a stuck cell in each of its 12 SRAMs |
+| `make views-bpe6`, `views-bpe6-ring` | the hand-off of the six-lane derivative's release 1.0 or 1.1 in `build/views/bpe6` or `build/views/bpe6_ring`, as release 1.2's, with the BIST runs of a stuck cell in each of its 12 SRAMs |
 | `make function-bpe6-kit` | the derivative's bench with the kit's own SRAM models in place of the testbench's (`eco/bpe6/README.rst`) |
 
 The tools behind each step, their versions and their settings are in `tools/README.rst`.
@@ -348,12 +350,12 @@ Build results go to `build/`, which may be a link to a folder elsewhere.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for chip integration |
 | `rtl/` | the RTL of release 1.0, one module per file (`rtl/files.f`), locked |
-| `eco/` | release 1.1's changes to the RTL and the testbench, in `eco/spare/` release 1.2's to the testbench, in `eco/metal/` release 1.3's to both, in `eco/readback/` release 1.4's to both, and in `eco/bpe6/` the six-lane derivative's to both with its testbench notes, as patches that `make eco-src`, `make spare-src`, `make metal-src`, `make readback-src` and `make bpe6-src` apply to copies |
+| `eco/` | release 1.1's changes to the RTL and the testbench, in `eco/spare/` release 1.2's to the testbench, in `eco/metal/` release 1.3's to both, in `eco/readback/` release 1.4's to both, in `eco/bpe6/` the six-lane derivative's to both with its testbench notes, and in `eco/bpe6_ring/` the derivative's release 1.1 testbench, as patches that `make eco-src`, `make spare-src`, `make metal-src`, `make readback-src`, `make bpe6-src` and `make bpe6-ring-src` apply to copies |
 | `tb/` | the self-checking testbench of the top level and its SRAM models (`tb/README.rst`) |
 | `model/` | the Python reference model and the generator of the testbench's replay cases (`--lanes 6` for the derivative's, in `tests/cases/bpe6`) |
-| `tests/` | model tests, the tests of the floorplan, scan, ECO patch and moved-cell scripts, netlist simulations, the RTL probe of R42 (`tests/rtl`), the cases they read, and the faults that sign-off plants (`tests/faults`) |
+| `tests/` | model tests, the tests of the floorplan, scan, ECO patch and moved-cell scripts, netlist simulations, the RTL probe of R42 and the run of a short core reset (`tests/rtl`), the cases they read, and the faults that sign-off plants (`tests/faults`) |
 | `constraints/` | constraints for the modes func, mbist and shift |
 | `flow/` | flow settings (`config.mk`, the derivative's `bpe6.mk`, the stage timing's `timing.mk`), floorplan, pin, grid, scan, clock tree, routing, ECO, functional ECO, spare-cell, metal-only ECO, picture and hand-off scripts |
-| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) 1.3 (`bpe_metal.toml`) and 1.4 (`bpe_readback.toml`) and of the six-lane derivative (`bpe6.toml`), and the specification's limits (`bpe.limits.toml`, `bpe6.limits.toml`) |
+| `signoff/` | the sign-off configurations of releases 1.0 (`bpe.toml`), 1.1 (`bpe_eco.toml`) and 1.2 (`bpe_spare.toml`) 1.3 (`bpe_metal.toml`) and 1.4 (`bpe_readback.toml`) and of the six-lane derivative's releases 1.0 (`bpe6.toml`) and 1.1 (`bpe6_ring.toml`), and the specification's limits (`bpe.limits.toml`, `bpe6.limits.toml`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | make includes, scripts and notes for the synthesis, place-and-route, simulation and equivalence tools |
