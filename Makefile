@@ -339,8 +339,10 @@ bpe6-spare: bpe6-final
 # and their runs in its testbench, built by the derivative's targets above on the copies and folders
 # that these variables name. eco/bpe6_ring/tb.patch merges the two testbench patches into the
 # derivative's testbench, and tests/rtl/short_reset.patch adds the run of a short core reset.
-BPE6_RING_PATCHES = $(BPE6_PATCHES) eco/metal/rtl.patch eco/readback/rtl.patch eco/bpe6_ring/tb.patch \
-	tests/rtl/short_reset.patch
+# The list starts from the derivative's own patches, not from BPE6_PATCHES, which a make called from
+# a recipe of these targets inherits as the longer list.
+BPE6_RING_PATCHES = $(SPARE_PATCHES) $(sort $(wildcard eco/bpe6/*.patch)) eco/metal/rtl.patch eco/readback/rtl.patch \
+	eco/bpe6_ring/tb.patch tests/rtl/short_reset.patch
 BPE6_RING = BPE6_DIR=build/bpe6_ring BPE6_PATCHES="$(BPE6_RING_PATCHES)" BPE6_CONFIG=signoff/bpe6_ring.toml \
 	BPE6_VIEWS=bpe6_ring BPE6_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 BPE6_RING_TARGETS := bpe6-src bpe6-synth $(addprefix bpe6-,$(BPE6_STAGES)) bpe6-spare bpe6-equiv bpe6-early \
