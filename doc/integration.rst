@@ -9,7 +9,7 @@ Views
 
 ``make views`` writes the views of the newest signed-off release, release 1.4, to ``build/views/1.4``.
 ``make views-1.0`` to ``make views-1.4`` write those of each release to ``build/views/RELEASE``, and ``make signoff`` judges all five releases.
-The six-lane derivative ``bpe6`` has views of its own, which ``make views-bpe6`` writes to ``build/views/bpe6`` (see Six-lane derivative below).
+The six-lane derivative ``bpe6`` has views of its own, which ``make views-bpe6`` writes to ``build/views/bpe6`` for its release 1.0 and ``make views-bpe6-ring`` to ``build/views/bpe6_ring`` for its release 1.1 (see Six-lane derivative below).
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,7 @@ Static drop inside the block is judged from the taps, so the chip's own drop dow
 The requirement allows a drop of 2% of 1.08 V on each rail (21.6 mV) anywhere in the block and 1.5% (16.2 mV) at clock-tree cells, both at 1.25 times the virus's power.
 The chip's drop to the taps counts against both limits.
 On each rail the chip's share is therefore the lesser of 21.6 mV less 1.25 times the block's worst drop and 16.2 mV less 1.25 times the block's worst drop at a clock-tree cell.
-The clock-tree limit is the lesser one except on the derivative's VDD rail.
+The clock-tree limit is the lesser one except on the VDD rail of the derivative's release 1.0.
 The shares below are rounded down to 0.1 mV and hold with the block drawing 1.25 times its virus's current from each rail (about 108 mA at eight lanes and 75 mA for the derivative).
 
 .. list-table::
@@ -336,14 +336,20 @@ The shares below are rounded down to 0.1 mV and hold with the block drawing 1.25
      - 5.31 / 5.61 mV
      - 5.31 / 5.61 mV
      - 9.5 / 9.1 mV (0.88% / 0.84%)
-   * - ``bpe6``
+   * - ``bpe6``, release 1.0
      - R017
      - 8.02 / 8.08 mV
      - 2.82 / 7.51 mV
      - 11.5 / 6.8 mV (1.06% / 0.63%)
+   * - ``bpe6``, release 1.1
+     - R021
+     - 8.08 / 7.86 mV
+     - 6.54 / 5.82 mV
+     - 8.0 / 8.9 mV (0.74% / 0.82%)
 
 At eight lanes the worst clock-tree cells are the pass-through's first clock gate (``u_passthrough.u_first_gate.u_cell``) on VDD and ``clkbuf_leaf_5__00528_`` on VSS.
-In the derivative that clock gate is the worst on both rails, and on VSS it leaves the chip the least of any release.
+In the derivative's release 1.0 that clock gate is the worst on both rails, and on VSS it leaves the chip the least of any release.
+In its release 1.1 the first clock gate is the worst on VDD and the second (``u_passthrough.u_second_gate.u_cell``) on VSS, so the chip's share on VDD falls from 11.5 to 8.0 mV and that on VSS rises from 6.8 to 8.9 mV, and a chip that takes release 1.1 in place of release 1.0 must hold the lesser VDD share.
 
 Clocks and resets
 -----------------
@@ -418,6 +424,13 @@ The derivative ``bpe6`` is release 1.2's function built with six lanes, with its
 Its ports, their edges and layers, the supply taps, both clocks, both resets, the scan ports and the hand-off files are those of release 1.2, and its timing views replace release 1.2's one for one.
 ``make views-bpe6`` writes them to ``build/views/bpe6`` from the derivative's final database with its spares, with the BIST simulations of a stuck cell in each of its SRAMs (``simulation/bist_table-N.log`` and ``simulation/bist_hist-N.log`` for lanes 0 to 5).
 The figures below come from release run R017 and its views.
+
+The derivative's release 1.1 has the ring of release 1.4, so R40 and R42 are fixed (see Errata), in a new layout.
+In run R021 it passed every check of sign-off, but in two runs, so it is not yet signed off (see the README).
+Its ports, pins, pin order, outline and supply taps are those of release 1.0, which sign-off holds, so it takes release 1.0's place in the chip's floorplan, and ``make views-bpe6-ring`` writes its views to ``build/views/bpe6_ring``.
+Its cells, wires and clock tree are new, so its timing views, clock arrivals and drop are its own, and its scan chains hold 5,757 flip-flops, five more than release 1.0's.
+The chip's share of the drop on VDD is less than for release 1.0 (see Supply).
+Its views were not built in its release run R021, so its clock arrivals at the reference registers are not given below. Sign-off's figure for the clock arrival of ``clk`` in func is 1.946 ns slow and 0.805 ns fast, against 2.274 ns and 0.911 ns for release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +556,7 @@ This clock gate sets the chip's share of the drop on VSS, which is given under S
 Hand-off constraints at six lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets are those of release 1.2, and the hand-off constraints add the derivative's own clock arrivals at its reference registers.
+The port budgets are those of release 1.2, and the hand-off constraints add the derivative's own clock arrivals at its reference registers. The table gives release 1.0's.
 
 .. list-table::
    :header-rows: 1

@@ -188,3 +188,21 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 777,155 (release 1.4, no cell changed)
      - ``r019_release_1_4.rst``
+   * - R020
+     - first layout of the derivative's release 1.1 to GDS with its spares, and its sign-off run stopped after ``goals`` (FAIL in ``gatesim`` on a flaw of the merged bench, every other check reached PASS, ``drc`` included)
+     - +1.128 (slow), +3.357 (fast), flow's own report
+     - 0
+     - +0.045 (fast)
+     - 0
+     - 0 router, 0 deck
+     - 609,520 before the spares (derivative's release 1.1)
+     - ``r020_bpe6_ring_trial.rst``
+   * - R021
+     - release run of the derivative's release 1.1 from clean checkouts: releases 1.0 and 1.1 and the derivative's release 1.0 whole (PASS), the derivative's release 1.1 whole (FAIL in ``faults`` alone, whose builds took the patch list twice) and ``faults`` on the mended commit (PASS), release 1.4 whole, own scripts; releases 1.2 and 1.3 stopped and not run again
+     - +1.124 (slow), +3.338 (fast), derivative's release 1.1
+     - 0
+     - +0.047 (fast), derivative's release 1.1
+     - 0
+     - 0 router, 0 deck
+     - 641,283 with spares (derivative's release 1.1)
+     - ``r021_bpe6_release_1_1.rst``

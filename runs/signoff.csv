@@ -95,3 +95,19 @@ bpe_spare,setup_slack_ns,1.12885
 bpe_spare,synth_cells,32224
 bpe_spare,timed_endpoints,54285
 bpe_spare,wire_length_um,2.59115e+06
+bpe6_ring,bench_track_cycles,1600
+bpe6_ring,bench_virus_end_ns,127659
+bpe6_ring,bench_virus_start_ns,34237
+bpe6_ring,cell_area_um2,641283
+bpe6_ring,core_area_um2,2.78189e+06
+bpe6_ring,die_area_um2,2.8545e+06
+bpe6_ring,excepted_endpoints,3438
+bpe6_ring,exceptions,15
+bpe6_ring,hold_slack_ns,0.046813
+bpe6_ring,max_delays_ns,48.316
+bpe6_ring,period_ns,8.316
+bpe6_ring,power_mw,65.399
+bpe6_ring,setup_slack_ns,1.12369
+bpe6_ring,synth_cells,26717
+bpe6_ring,timed_endpoints,45024
+bpe6_ring,wire_length_um,2.07508e+06

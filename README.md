@@ -14,6 +14,70 @@ Release 1.2 adds spare cells in free sites of 1.1's layout, and `doc/spare_clust
 Release 1.3 rewires three of those spares and changes no cell, and `doc/metal_fix.png` (run R018) shows its rerouted nets.
 Release 1.4 rewires 11 more, three flip-flops among them, and `doc/readback_fix.png` (run R019) shows its rerouted nets.
 
+## Six-lane derivative bpe6, release 1.1
+
+The derivative's release 1.1 is commit 3e2d2b0, judged by run R021 from a clean checkout (`runs/r021_bpe6_release_1_1.rst`).
+It fixes R40 and R42 in the derivative with the RTL of releases 1.3 and 1.4: a ring reset released inside a frame no longer forwards the bytes that the chip ignores, and a ring read that a core reset meets returns one whole answer (`eco/metal/rtl.patch` and `eco/readback/rtl.patch`, which apply to the derivative's RTL unchanged).
+It is a new layout, made by the derivative's flow, settings and spare stage, so every base layer changes (`doc/plan.rst`, Derivative release 1.1).
+Its ports, pins, their order and its outline are those of the derivative's release 1.0, which sign-off's `[frozen]` table in `signoff/bpe6_ring.toml` holds, so it takes release 1.0's place in the chip's floorplan. Its timing views and drop are its own, and the chip's share of the drop on VDD falls from 11.5 to 8.0 mV (`doc/integration.rst`, Supply).
+Like release 1.4 it needs `clk` to run while `rst_n` is asserted, and for three cycles before the first ring command (R46, R47).
+The derivative's release 1.0 and its configuration stay as released, and `make signoff` rebuilds and signs off both.
+
+- `make bpe6-ring-src` builds its copies in `build/bpe6_ring/src`: the derivative's RTL with the two fixes, and its testbench with `eco/bpe6_ring/tb.patch`, which merges the sequences of releases 1.3 and 1.4 for six lanes (`eco/bpe6_ring/README.rst`), and the run of short core resets.
+- On the derivative's release 1.0 RTL the merged `ring` fails on the forwarded bytes and `core_reset` on the mixed answers (run R020), and sign-off plants both fixes' removal as faults.
+- The layout took about six minutes to GDS with its spares, and timing met without a change to the flow's settings.
+
+![Routed layout of the derivative's release 1.1 by unit](doc/bpe6_ring_layout.png)
+
+The picture comes from run R021.
+
+Its sign-off in R021 passed every check, but in two runs: the whole run on commit 2b57e06 failed only in `faults`, whose builds took the patch list twice from a make variable that the recipe passed down, and `--only faults` passed on 3e2d2b0, which mends that and changes nothing else that the build reads:
+
+    SIGNOFF FAIL bpe6_ring (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record
+    PASS  faults       5 of 5 items passed, 1261 s
+
+So the derivative's release 1.1 has no `SIGNOFF PASS` yet and is not signed off. A whole run on 3e2d2b0 had not ended when this was written. Our own scripts passed on it: scan chains, scan shift, four-state and BIST netlist simulations with a stuck cell in each of its 12 SRAMs, the floorplan check, the drop at clock-tree cells, skew, and its bench with the kit's SRAM models.
+
+The figures of the derivative's release 1.1 against its release 1.0 (sign-off figures from R021, our own scripts' from R017 and R021):
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| setup, func and mbist, slow / fast | +1.127 / +3.350 ns | +1.124 / +3.338 ns |
+| setup, shift, slow / fast | +16.92 / +21.15 ns | +17.07 / +21.06 ns |
+| hold, every mode, slow / fast | +0.218 / +0.042 ns | +0.178 / +0.047 ns |
+| static IR drop, worst rail, at the virus's power | 0.75% (8.08 mV, 65.1 mW) | 0.75% (8.08 mV, 65.4 mW) |
+| IR drop at clock-tree cells, VDD / VSS, own script | 2.82 / 7.51 mV | 6.54 / 5.82 mV |
+| chip's share of the drop at 1.25 x, VDD / VSS | 11.5 / 6.8 mV | 8.0 / 8.9 mV |
+| clock skew, clk, slow / typical / fast, own script | 0.288 / 0.186 / 0.121 ns | 0.293 / 0.187 / 0.125 ns |
+| synthesized cells, logic cells, registers | 26,754, 25,528, 5,752 | 26,717, 25,564, 5,757 |
+| placed cells with spares, standard-cell area, utilization | 34,984, 640,396 um2, 52.6% | 35,082, 641,283 um2, 52.7% |
+| spares | 55 mixes in 46 clusters | 55 mixes in 47 clusters |
+| ports, pins, pin order, outline against release 1.0 | | unchanged (`frozen`, 4 of 4) |
+| DRC and LVS | clean | clean |
+| testbench mutants, all / control | 29 of 30 / 18 of 20 | 29 of 30 / 18 of 20 |
+| testbench coverage, lines / branches | 98.5% / 97.5% | 98.9% / 98.0% |
+| scan chains, own script | 5,752 flip-flops on 8 chains | 5,757 flip-flops on 8 chains |
+
+
+Closed by the derivative's release 1.1, once signed off: R40 and R42 in the derivative, the table command's bound of five cycles at six lanes (R43) in the derivative's bench, and the errata and rules of the derivative.
+Open at the derivative's release 1.1:
+
+- R46 and R47 hold for it as for release 1.4, and the bench never stops `clk`.
+- A new layout changes every base layer. A chip that already has the derivative's base masks needs a metal-only release instead, which no stage makes yet for the derivative.
+- The `mbist` sequence of BIST behind a closing word with four results waiting draws the pop's delay from `SLOTS` on in the derivative's bench. Releases 1.3 and 1.4 keep the released draw from 1, which at eight lanes would fail the check on a draw of 1 (`eco/bpe6_ring/README.rst`).
+- Its views were not built in R021 (`make views-bpe6-ring` was not run), so they have no read-back, and the integration notes give its drop and sign-off's clock arrivals but not the hand-off constraints' arrivals at its reference registers.
+- No `--release` run of it, or of release 1.4, has run.
+- Releases 1.2 and 1.3 were not signed off again after the lane assertion's change. Their netlists are unchanged byte for byte, and R019 signed off their layouts (`runs/r021_bpe6_release_1_1.rst`).
+
+## Core reset pulses shorter than a clock period
+
+The lane assertion `collision_forwarded` fired on legal input after a `rst_n` pulse between two `clk` edges (R55 in `doc/design_review.rst`), and the locked RTL now guards it with the reset.
+The change is in `rtl/bpe_lane.sv`, which every release builds from, and no netlist changes: the synthesis of releases 1.0, 1.1 (and so 1.2), 1.3 and 1.4 with the old and the new file gave the same netlists byte for byte in run R021.
+`tests/rtl/short_reset.patch` adds the run `short_reset` to the testbench: 12 pulses between two edges and five over one to five edges, in a stream of hits that every lane counts through the forwarding path, each followed by the same stream to its result.
+The derivative's release 1.1 runs it as the last part of `core_reset`, since sign-off takes at most twelve runs, and sign-off plants the unguarded assertion as a fault there.
+`make short-reset` runs it on a copy of release 1.4's sources in the simulator, since release 1.4's bench stays as released. It passes, and with the old assertion it fails with 104 assertion errors (8 lanes, 13 pulses).
+Every other assertion of the block was tried with short pulses and none fired. Release 1.0 keeps its unguarded `write_nine_edges_after_l0`, which release 1.1's patch guards.
+
 ## Release 1.4
 
 Release 1.4 is commit ce8e910, judged by run R019 from a clean checkout (`runs/r019_release_1_4.rst`).
@@ -43,7 +107,7 @@ The picture (run R019) shows the rerouted nets by layer over the cells, with the
 
 with releases 1.0 to 1.3 and the derivative held to their recorded figures.
 Release 1.4 failed only because its planted fault patched release 1.0's RTL and did not apply. With the fault rewritten to patch release 1.4's RTL patch (commit e7eac51), its sign-off ran again on the same layout and gave `SIGNOFF PASS bpe_readback: 31 passed; not applicable: rebuilt, levels, record`, and its 16 figures went into `runs/signoff.csv`.
-`signoff run signoff/bpe_readback.toml --release` was started after it and had not ended when this was written.
+`signoff run signoff/bpe_readback.toml --release` was started after it, and its verdict was not recorded: it had not ended when R019's record was written, and it has not run since.
 Our own scripts passed on all six: scan chains (release 1.4 with its three used spare flip-flops on a chain and the other 67 off), scan shift, four-state and BIST netlist simulations, the floorplan check with the used spares counted apart, drop at clock-tree cells, skew, and on release 1.4 the probe of R42.
 `make views-1.4` built release 1.4's hand-off and read it back against its final database, after a fix of the trace of unloaded pins (commit ce8e910, which is release 1.4).
 The figures of release 1.4 against release 1.3 (both from R019):
@@ -74,7 +138,7 @@ Open at release 1.4:
 - Releases 1.0 to 1.3 keep R42, and releases 1.0 to 1.2 keep R40. The integration notes give both errata and their rules. The derivative's release 1.0 keeps both, and its release 1.1 fixes them.
 - The fix empties cluster `c00` of its spare flip-flops and takes one of `c15`, so 337 registers now have their nearest full mix beyond their reach. A later fix near the ring core will have to reach further or split its cones.
 - A spare tie-high cell has no connected pin in the start netlist, and the frozen check counted one that gained a pin as an added cell, so the fix takes its 1 from a spare inverter instead. A rename of the used spares, which the plan's rule asks for, was not tried against the frozen check.
-- The `--release` run of release 1.4 had not ended when this was written. It skips the kit's extra DRC rules, which `make signoff` ran, and no run checked density. There are still no `[[rebuilt]]` entries, and the read-back compares no GDS, Liberty delay or SPEF value.
+- No `--release` run of release 1.4 has a recorded verdict. It skips the kit's extra DRC rules, which `make signoff` ran, and no run checked density. There are still no `[[rebuilt]]` entries, and the read-back compares no GDS, Liberty delay or SPEF value.
 
 ## Release 1.3
 
