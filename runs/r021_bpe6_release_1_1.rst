@@ -71,13 +71,16 @@ These ran in the second clone beside the sign-off run, as the recipe's last step
 Release 1.4
 -----------
 
-``make signoff-1.4 RUN=R021`` in the first clone passed every check up to ``goals``::
+``make signoff-1.4 RUN=R021`` in the first clone gave::
 
     PASS  frozen       8 of 8 items passed, 544 s
     PASS  drc          3 of 3 items passed, 4073 s
-    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bpe_readback: 32 passed; not applicable: rebuilt, levels
 
-and its ``faults`` and ``record`` had not ended when this record was written.
+with ``record`` holding it to the figures of R019 and every planted fault caught.
+Our own scripts then passed as in R019 (``SCAN CHAINS PASS: 8 chains, 6920 of 6920 flip-flops``, XPROP, BIST CLEAN, ``mbist_fail`` in all 16 fault runs, ``check_floorplan: 1691 passed, 0 failed``, clock-tree cells 5.31 / 5.61 mV, skew 0.305 / 0.187 / 0.129 ns), and ``answer-capture-1.4`` gave ``CAPTURE-SUMMARY 79 read answers latched, 0 with rsp_data changed inside the window``.
+The level took 5,286 s.
 
 Not run
 -------

@@ -67,7 +67,7 @@ Open at the derivative's release 1.1:
 - The `mbist` sequence of BIST behind a closing word with four results waiting draws the pop's delay from `SLOTS` on in the derivative's bench. Releases 1.3 and 1.4 keep the released draw from 1, which at eight lanes would fail the check on a draw of 1 (`eco/bpe6_ring/README.rst`).
 - Its views were not built in R021 (`make views-bpe6-ring` was not run), so they have no read-back, and the integration notes give its drop and sign-off's clock arrivals but not the hand-off constraints' arrivals at its reference registers.
 - No `--release` run of it, or of release 1.4, has run.
-- Releases 1.2 and 1.3 were not signed off again after the lane assertion's change. Their netlists are unchanged byte for byte, and R019 signed off their layouts (`runs/r021_bpe6_release_1_1.rst`).
+- Releases 1.0, 1.1 and 1.4 and the derivative's release 1.0 gave `SIGNOFF PASS` again in R021, held to their recorded figures. Releases 1.2 and 1.3 were not signed off again after the lane assertion's change. Their netlists are unchanged byte for byte, and R019 signed off their layouts (`runs/r021_bpe6_release_1_1.rst`).
 
 ## Core reset pulses shorter than a clock period
 
