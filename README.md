@@ -21,7 +21,7 @@ It fixes R40 and R42 in the derivative with the RTL of releases 1.3 and 1.4: a r
 It is a new layout, made by the derivative's flow, settings and spare stage, so every base layer changes (`doc/plan.rst`, Derivative release 1.1).
 Its ports, pins, their order and its outline are those of the derivative's release 1.0, which sign-off's `[frozen]` table in `signoff/bpe6_ring.toml` holds, so it takes release 1.0's place in the chip's floorplan. Its timing views and drop are its own, and the chip's share of the drop on VDD falls from 11.5 to 8.0 mV (`doc/integration.rst`, Supply).
 Like release 1.4 it needs `clk` to run while `rst_n` is asserted, and for three cycles before the first ring command (R46, R47).
-The derivative's release 1.0 and its configuration stay as released, and `make signoff` rebuilds and signs off both.
+The derivative's release 1.0 and its configuration stay as released, and `make signoff` rebuilds both and runs the sign-off of each.
 
 - `make bpe6-ring-src` builds its copies in `build/bpe6_ring/src`: the derivative's RTL with the two fixes, and its testbench with `eco/bpe6_ring/tb.patch`, which merges the sequences of releases 1.3 and 1.4 for six lanes (`eco/bpe6_ring/README.rst`), and the run of short core resets.
 - On the derivative's release 1.0 RTL the merged `ring` fails on the forwarded bytes and `core_reset` on the mixed answers (run R020), and sign-off plants both fixes' removal as faults.
