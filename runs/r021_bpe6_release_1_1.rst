@@ -47,7 +47,7 @@ Commit 3e2d2b0 names the list from the derivative's own patches, and ``signoff r
             caught by bench:run/test=mbist_reset (r23_unfixed), bench:run/test=mbist_fault in lane 5's histogram (b_bist_clk_inverted)
 
 So every check of sign-off passed on this layout, but in two runs, and neither gave ``SIGNOFF PASS``.
-A whole run on commit 3e2d2b0, without ``--record`` so that ``record`` holds the figures just written, was started after the faults run and had not ended when this record was written.
+A whole run on commit 3e2d2b0, without ``--record`` so that ``record`` holds the figures just written, was started after the faults run (``signoff run signoff/bpe6_ring.toml --out build/signoff/bpe6_ring_whole``). When this record was written it had passed every check up to ``goals``, ``drc`` included (2,637 s), and was running ``faults``, with ``record`` still to come, so its verdict is not here.
 
 The 16 figures that the run recorded are in ``runs/signoff.csv``.
 Our own scripts passed on it::

@@ -36,7 +36,7 @@ Its sign-off in R021 passed every check, but in two runs: the whole run on commi
     SIGNOFF FAIL bpe6_ring (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record
     PASS  faults       5 of 5 items passed, 1261 s
 
-So the derivative's release 1.1 has no `SIGNOFF PASS` yet and is not signed off. A whole run on 3e2d2b0 had not ended when this was written. Our own scripts passed on it: scan chains, scan shift, four-state and BIST netlist simulations with a stuck cell in each of its 12 SRAMs, the floorplan check, the drop at clock-tree cells, skew, and its bench with the kit's SRAM models.
+So the derivative's release 1.1 has no `SIGNOFF PASS` yet and is not signed off. A whole run on 3e2d2b0 had passed every check up to `goals`, `drc` included, and was running `faults` and then `record` when this was written. Our own scripts passed on it: scan chains, scan shift, four-state and BIST netlist simulations with a stuck cell in each of its 12 SRAMs, the floorplan check, the drop at clock-tree cells, skew, and its bench with the kit's SRAM models.
 
 The figures of the derivative's release 1.1 against its release 1.0 (sign-off figures from R021, our own scripts' from R017 and R021):
 
