@@ -41,9 +41,9 @@ check-floorplan: place
 # SIGN-OFF
 # Release 1.0, its ECO release 1.1, release 1.2 with spare cells, the metal-only releases 1.3 and 1.4
 # and the six-lane derivative are each built, run whole and checked by the project's own scripts.
-# SIGNOFF_FLAGS can add --record, which only the derivative's release 1.1 takes: the released configurations are
-# never recorded again, so their record check holds them to the committed figures. The Python
-# modules of the last steps are checked first.
+# SIGNOFF_FLAGS may add --release or -v. Every configuration here is released, so --record is taken
+# out and each record check holds its release to the committed figures. The Python modules of the
+# last steps are checked first.
 SIGNOFF_FLAGS ?=
 RELEASED_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
 ECO_CONFIG := signoff/bpe_eco.toml
@@ -344,7 +344,7 @@ bpe6-spare: bpe6-final
 BPE6_RING_PATCHES = $(SPARE_PATCHES) $(sort $(wildcard eco/bpe6/*.patch)) eco/metal/rtl.patch eco/readback/rtl.patch \
 	eco/bpe6_ring/tb.patch tests/rtl/short_reset.patch
 BPE6_RING = BPE6_DIR=build/bpe6_ring BPE6_PATCHES="$(BPE6_RING_PATCHES)" BPE6_CONFIG=signoff/bpe6_ring.toml \
-	BPE6_VIEWS=bpe6_ring BPE6_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	BPE6_VIEWS=bpe6_ring BPE6_SIGNOFF_FLAGS="$(RELEASED_FLAGS)"
 BPE6_RING_TARGETS := bpe6-src bpe6-synth $(addprefix bpe6-,$(BPE6_STAGES)) bpe6-spare bpe6-equiv bpe6-early \
 	bpe6-check-floorplan function-bpe6 function-bpe6-kit signoff-bpe6 views-bpe6
 
