@@ -426,11 +426,11 @@ Its ports, their edges and layers, the supply taps, both clocks, both resets, th
 The figures below come from release run R017 and its views.
 
 The derivative's release 1.1 has the ring of release 1.4, so R40 and R42 are fixed (see Errata), in a new layout.
-In run R021 it passed every check of sign-off, but in two runs, so it is not yet signed off (see the README).
+Run R022 signed it off (see the README).
 Its ports, pins, pin order, outline and supply taps are those of release 1.0, which sign-off holds, so it takes release 1.0's place in the chip's floorplan, and ``make views-bpe6-ring`` writes its views to ``build/views/bpe6_ring``.
 Its cells, wires and clock tree are new, so its timing views, clock arrivals and drop are its own, and its scan chains hold 5,757 flip-flops, five more than release 1.0's.
 The chip's share of the drop on VDD is less than for release 1.0 (see Supply).
-Its views were not built in its release run R021, so its clock arrivals at the reference registers are not given below. Sign-off's figure for the clock arrival of ``clk`` in func is 1.946 ns slow and 0.805 ns fast, against 2.274 ns and 0.911 ns for release 1.0.
+Its clock arrivals at the reference registers, from its views in run R022, are given under Hand-off constraints at six lanes.
 
 .. list-table::
    :header-rows: 1
@@ -556,20 +556,26 @@ This clock gate sets the chip's share of the drop on VSS, which is given under S
 Hand-off constraints at six lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets are those of release 1.2, and the hand-off constraints add the derivative's own clock arrivals at its reference registers. The table gives release 1.0's.
+The port budgets are those of release 1.2, and the hand-off constraints add the derivative's own clock arrivals at its reference registers, which its two releases' views give as below (release 1.0 from run R017, release 1.1 from run R022).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Release, corner
      - ``clk``, early and late
      - ``ring_clk``, early and late
-   * - slow
+   * - 1.0, slow
      - 2.139 ns, 2.365 ns
      - 0.719 ns, 0.794 ns
-   * - fast
+   * - 1.0, fast
      - 0.836 ns, 0.924 ns
      - 0.299 ns, 0.331 ns
+   * - 1.1, slow
+     - 1.821 ns, 2.012 ns
+     - 0.707 ns, 0.781 ns
+   * - 1.1, fast
+     - 0.730 ns, 0.807 ns
+     - 0.295 ns, 0.326 ns
 
 Errata
 ------

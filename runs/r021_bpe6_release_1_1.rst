@@ -48,6 +48,7 @@ Commit 3e2d2b0 names the list from the derivative's own patches, and ``signoff r
 
 So every check of sign-off passed on this layout, but in two runs, and neither gave ``SIGNOFF PASS``.
 A whole run on commit 3e2d2b0, without ``--record`` so that ``record`` holds the figures just written, was started after the faults run (``signoff run signoff/bpe6_ring.toml --out build/signoff/bpe6_ring_whole``). When this record was written it had passed every check up to ``goals``, ``drc`` included (2,637 s), and was running ``faults``, with ``record`` still to come, so its verdict is not here.
+That run was stopped in ``faults`` and gave no verdict; run R022 made the whole run again (``r022_bpe6_release_1_1_signoff.rst``).
 
 The 16 figures that the run recorded are in ``runs/signoff.csv``.
 Our own scripts passed on it::

@@ -206,3 +206,12 @@ Slack is at the slow corner (1.08 V, 125 C) in func unless a row says otherwise,
      - 0 router, 0 deck
      - 641,283 with spares (derivative's release 1.1)
      - ``r021_bpe6_release_1_1.rst``
+   * - R022
+     - sign-off of the derivative's release 1.1 from a clean checkout: whole run and run at the release bars (both PASS), its views and read-back, release 1.4 at the release bars (PASS), releases 1.2 and 1.3 whole, own scripts
+     - +1.124 (slow), +3.338 (fast), derivative's release 1.1
+     - 0
+     - +0.047 (fast), derivative's release 1.1
+     - 0
+     - 0 router, 0 deck
+     - 641,283 with spares (derivative's release 1.1)
+     - ``r022_bpe6_release_1_1_signoff.rst``

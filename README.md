@@ -16,7 +16,7 @@ Release 1.4 rewires 11 more, three flip-flops among them, and `doc/readback_fix.
 
 ## Six-lane derivative bpe6, release 1.1
 
-The derivative's release 1.1 is commit 3e2d2b0, judged by run R021 from a clean checkout (`runs/r021_bpe6_release_1_1.rst`).
+The derivative's release 1.1 is commit 9645a33, signed off by run R022 from a clean checkout (`runs/r022_bpe6_release_1_1_signoff.rst`). Its build reads what commit 3e2d2b0 holds, with its recorded figures added.
 It fixes R40 and R42 in the derivative with the RTL of releases 1.3 and 1.4: a ring reset released inside a frame no longer forwards the bytes that the chip ignores, and a ring read that a core reset meets returns one whole answer (`eco/metal/rtl.patch` and `eco/readback/rtl.patch`, which apply to the derivative's RTL unchanged).
 It is a new layout, made by the derivative's flow, settings and spare stage, so every base layer changes (`doc/plan.rst`, Derivative release 1.1).
 Its ports, pins, their order and its outline are those of the derivative's release 1.0, which sign-off's `[frozen]` table in `signoff/bpe6_ring.toml` holds, so it takes release 1.0's place in the chip's floorplan. Its timing views and drop are its own, and the chip's share of the drop on VDD falls from 11.5 to 8.0 mV (`doc/integration.rst`, Supply).
@@ -29,16 +29,19 @@ The derivative's release 1.0 and its configuration stay as released, and `make s
 
 ![Routed layout of the derivative's release 1.1 by unit](doc/bpe6_ring_layout.png)
 
-The picture comes from run R021.
+The picture comes from run R021, whose layout R022 rebuilt the same byte for byte (netlist and final DEF).
 
-Its sign-off in R021 passed every check, but in two runs: the whole run on commit 2b57e06 failed only in `faults`, whose builds took the patch list twice from a make variable that the recipe passed down, and `--only faults` passed on 3e2d2b0, which mends that and changes nothing else that the build reads:
+In R022 the whole sign-off run and the run at the release bars both passed, with `record` holding every figure to those that R021 wrote, and every planted fault caught:
 
-    SIGNOFF FAIL bpe6_ring (not signed off): 30 passed; failed: faults; not applicable: rebuilt, levels, record
-    PASS  faults       5 of 5 items passed, 1261 s
+    make signoff-bpe6-ring:
+    SIGNOFF PASS bpe6_ring: 32 passed; not applicable: rebuilt, levels
+    signoff run signoff/bpe6_ring.toml --release:
+    SIGNOFF PASS bpe6_ring: 32 passed; not applicable: rebuilt, levels
 
-So the derivative's release 1.1 has no `SIGNOFF PASS` yet and is not signed off. A whole run on 3e2d2b0 had passed every check up to `goals`, `drc` included, and was running `faults` and then `record` when this was written. Our own scripts passed on it: scan chains, scan shift, four-state and BIST netlist simulations with a stuck cell in each of its 12 SRAMs, the floorplan check, the drop at clock-tree cells, skew, and its bench with the kit's SRAM models.
+Our own scripts passed on it: scan chains, scan shift, four-state and BIST netlist simulations with a stuck cell in each of its 12 SRAMs, the floorplan check, the drop at clock-tree cells, skew, and its bench with the kit's SRAM models.
+`make views-bpe6-ring` built its hand-off in `build/views/bpe6_ring` and read it back against its final database, and the integration notes give its clock arrivals at the reference registers (Hand-off constraints at six lanes).
 
-The figures of the derivative's release 1.1 against its release 1.0 (sign-off figures from R021, our own scripts' from R017 and R021):
+The figures of the derivative's release 1.1 against its release 1.0 (sign-off figures from R017 and R021, to which R022's `record` held it, our own scripts' from R017 and R021):
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -59,15 +62,13 @@ The figures of the derivative's release 1.1 against its release 1.0 (sign-off fi
 | scan chains, own script | 5,752 flip-flops on 8 chains | 5,757 flip-flops on 8 chains |
 
 
-Closed by the derivative's release 1.1, once signed off: R40 and R42 in the derivative, the table command's bound of five cycles at six lanes (R43) in the derivative's bench, and the errata and rules of the derivative.
+Closed by the derivative's release 1.1: R40 and R42 in the derivative, the table command's bound of five cycles at six lanes (R43) in the derivative's bench, and the errata and rules of the derivative.
 Open at the derivative's release 1.1:
 
 - R46 and R47 hold for it as for release 1.4, and the bench never stops `clk`.
 - A new layout changes every base layer. A chip that already has the derivative's base masks needs a metal-only release instead, which no stage makes yet for the derivative.
 - The `mbist` sequence of BIST behind a closing word with four results waiting draws the pop's delay from `SLOTS` on in the derivative's bench. Releases 1.3 and 1.4 keep the released draw from 1, which at eight lanes would fail the check on a draw of 1 (`eco/bpe6_ring/README.rst`).
-- Its views were not built in R021 (`make views-bpe6-ring` was not run), so they have no read-back, and the integration notes give its drop and sign-off's clock arrivals but not the hand-off constraints' arrivals at its reference registers.
-- No `--release` run of it, or of release 1.4, has run.
-- Releases 1.0, 1.1 and 1.4 and the derivative's release 1.0 gave `SIGNOFF PASS` again in R021, held to their recorded figures. Releases 1.2 and 1.3 were not signed off again after the lane assertion's change. Their netlists are unchanged byte for byte, and R019 signed off their layouts (`runs/r021_bpe6_release_1_1.rst`).
+- Its views' read-back compares no GDS, Liberty delay or SPEF value with the database, as for every release, and no `[[rebuilt]]` entry holds committed views.
 
 ## Core reset pulses shorter than a clock period
 
@@ -77,6 +78,7 @@ The change is in `rtl/bpe_lane.sv`, which every release builds from, and no netl
 The derivative's release 1.1 runs it as the last part of `core_reset`, since sign-off takes at most twelve runs, and sign-off plants the unguarded assertion as a fault there.
 `make short-reset` runs it on a copy of release 1.4's sources in the simulator, since release 1.4's bench stays as released. It passes, and with the old assertion it fails with 104 assertion errors (8 lanes, 13 pulses).
 Every other assertion of the block was tried with short pulses and none fired. Release 1.0 keeps its unguarded `write_nine_edges_after_l0`, which release 1.1's patch guards.
+With the new file, run R021 signed off releases 1.0, 1.1 and 1.4 and the derivative's release 1.0 again, and run R022 releases 1.2 and 1.3 and the derivative's release 1.1, each held to its recorded figures.
 
 ## Release 1.4
 
@@ -107,7 +109,7 @@ The picture (run R019) shows the rerouted nets by layer over the cells, with the
 
 with releases 1.0 to 1.3 and the derivative held to their recorded figures.
 Release 1.4 failed only because its planted fault patched release 1.0's RTL and did not apply. With the fault rewritten to patch release 1.4's RTL patch (commit e7eac51), its sign-off ran again on the same layout and gave `SIGNOFF PASS bpe_readback: 31 passed; not applicable: rebuilt, levels, record`, and its 16 figures went into `runs/signoff.csv`.
-`signoff run signoff/bpe_readback.toml --release` was started after it, and its verdict was not recorded: it had not ended when R019's record was written, and it has not run since.
+`signoff run signoff/bpe_readback.toml --release` had not ended when R019's record was written. Run R022 ran it from a clean checkout of commit 9645a33 and gave `SIGNOFF PASS bpe_readback: 32 passed; not applicable: rebuilt, levels`, with `record` holding it to R019's figures.
 Our own scripts passed on all six: scan chains (release 1.4 with its three used spare flip-flops on a chain and the other 67 off), scan shift, four-state and BIST netlist simulations, the floorplan check with the used spares counted apart, drop at clock-tree cells, skew, and on release 1.4 the probe of R42.
 `make views-1.4` built release 1.4's hand-off and read it back against its final database, after a fix of the trace of unloaded pins (commit ce8e910, which is release 1.4).
 The figures of release 1.4 against release 1.3 (both from R019):
@@ -138,7 +140,7 @@ Open at release 1.4:
 - Releases 1.0 to 1.3 keep R42, and releases 1.0 to 1.2 keep R40. The integration notes give both errata and their rules. The derivative's release 1.0 keeps both, and its release 1.1 fixes them.
 - The fix empties cluster `c00` of its spare flip-flops and takes one of `c15`, so 337 registers now have their nearest full mix beyond their reach. A later fix near the ring core will have to reach further or split its cones.
 - A spare tie-high cell has no connected pin in the start netlist, and the frozen check counted one that gained a pin as an added cell, so the fix takes its 1 from a spare inverter instead. A rename of the used spares, which the plan's rule asks for, was not tried against the frozen check.
-- No `--release` run of release 1.4 has a recorded verdict. It skips the kit's extra DRC rules, which `make signoff` ran, and no run checked density. There are still no `[[rebuilt]]` entries, and the read-back compares no GDS, Liberty delay or SPEF value.
+- Its `--release` run (R022) skips the kit's extra DRC rules, which `make signoff` ran, and no run checked density. There are still no `[[rebuilt]]` entries, and the read-back compares no GDS, Liberty delay or SPEF value.
 
 ## Release 1.3
 
@@ -386,7 +388,7 @@ The outline is fixed in the flow settings at the die of R004, 2091.84 x 1742.58 
 |---|---|
 | `make check` | the test command, which CI runs: model and script tests, sign-off of the sources and the testbench with coverage and mutants, the sources and testbenches of releases 1.1 to 1.4 (lock, design, bench), the probe of R42 on release 1.4, the run of a short core reset on release 1.4's sources, synthesis, the flow through detailed placement with its checks, equivalence of the placed netlist, the early sign-off run and the floorplan check, and the same for both releases of the six-lane derivative (its sources and testbench, also with the kit's SRAM models, placement, equivalence, early sign-off and floorplan check) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | one stage of the flow, redone when the content of its inputs changes; `eco` repairs the routed database |
-| `make signoff RUN=name` | for releases 1.0 to 1.4 and the six-lane derivative's releases 1.0 and 1.1, one target each (`signoff-1.0` to `signoff-1.4`, `signoff-bpe6`, `signoff-bpe6-ring`, which `make -j3 -k signoff` runs three at a time; on a machine of 15 threads give the layout steps 5 threads each, `PNR_CORES=5 ECO_THREADS=5 SPARE_THREADS=5 METAL_THREADS=5 READBACK_THREADS=5`, which gave release 1.0's DEF unchanged from 8 threads): the layout to GDS, the whole sign-off run, the netlist simulations (for releases 1.3 and 1.4 and the derivative with a stuck cell in each SRAM), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`, and for release 1.4 the probe of R42; `RUN` names the run in the layout pictures. `SIGNOFF_FLAGS=--record` records the figures of the derivative's release 1.1, while the other releases are held to theirs. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
+| `make signoff RUN=name` | for releases 1.0 to 1.4 and the six-lane derivative's releases 1.0 and 1.1, one target each (`signoff-1.0` to `signoff-1.4`, `signoff-bpe6`, `signoff-bpe6-ring`, which `make -j3 -k signoff` runs three at a time; on a machine of 15 threads give the layout steps 5 threads each, `PNR_CORES=5 ECO_THREADS=5 SPARE_THREADS=5 METAL_THREADS=5 READBACK_THREADS=5`, which gave release 1.0's DEF unchanged from 8 threads): the layout to GDS, the whole sign-off run, the netlist simulations (for releases 1.3 and 1.4 and the derivative with a stuck cell in each SRAM), the floorplan check, the drop at clock-tree cells, the IR maps and the skew, whose pictures go to the run's folder under `build/signoff`, and for release 1.4 the probe of R42; `RUN` names the run in the layout pictures. Every release is held to its recorded figures, and `--record` in `SIGNOFF_FLAGS` is dropped. It also runs the derivative's bench with the kit's SRAM models. It first checks the Python modules that its last steps need |
 | `make eco-src`, `eco-synth`, `eco-layout`, `eco-final` | release 1.1: the patched copies of RTL and testbench in `build/eco/src`, their synthesis, the patch placed and routed into release 1.0's final database, and the flow's final steps on it (`tools/eco.mk`) |
 | `make spare-src`, `spare-layout`, `spare-final` | release 1.2: the patched testbench in `build/spare/src`, the spare plan and its cells placed and tied in release 1.1's final database, and the flow's final steps on it (`tools/spare.mk`) |
 | `make metal-src`, `metal-synth`, `metal-layout`, `metal-final` | release 1.3: the patched copies in `build/metal/src`, their synthesis, the patch mapped onto spares and rewired in release 1.2's final database, and the flow's final report and GDS merge on it (`tools/metal.mk`) |
